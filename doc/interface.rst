@@ -289,10 +289,11 @@ Credits
   A port holds ``CREDITS`` (8) credits after a core reset, and spends one for
   each beat that it sends. Each cycle in which ``egress<p>_credit`` is high
   returns one. A port never sends a beat without a credit. A return that would
-  take a port above 8 credits is ignored. Eight credits sustain one beat a
-  cycle: a credit returned at edge t can be spent on a beat that the tile
-  samples at edge t + 7 or earlier, so a tile that returns each credit in the
-  cycle after it takes the beat loses no cycle.
+  take a port above 8 credits is ignored. A credit returned at edge t can be
+  spent on a beat that the tile samples at edge t + 7. The loop from a grant to
+  the reuse of its credit is therefore 8 cycles when the tile returns each
+  credit in the cycle after it takes the beat, and 8 credits are the least
+  that sustain one beat a cycle.
 
 Acks
   A tile releases pages in the order in which it received them. An ack at edge
@@ -488,12 +489,14 @@ allocated first) wins, and among ports on the same page the lowest beat number
 wins. Ties between ports on the same slot and beat are not ties, because they
 share the read. A bank never picks a request while a write holds it.
 
-This order makes ports that have drifted apart join again. A port ahead of
-another on the same page waits whenever both want one bank, so the one behind
-closes the gap, and from then on they share every read. Round-robin order
-would serve them equally and keep them apart, and with eight ports on eight
-different beats each port would get at most 4 reads in 9 cycles (4 banks, one
-write and eight reads for each beat of progress).
+This order lets ports that have drifted apart recover full rate. A port
+ahead of another on the same page waits whenever both want one bank, so the
+one behind closes the gap and the two then share reads. Ports can stay apart
+where their reads fit in the banks beside the write (at 4 banks, up to three
+distinct beats a cycle), and each still gets one beat a cycle. Round-robin
+order would serve them equally and keep all eight apart, and with eight ports
+on eight different beats each port would get at most 4 reads in 9 cycles (4
+banks, one write and eight reads for each beat of progress).
 
 Where requests meet
 -------------------
