@@ -472,9 +472,14 @@ Beat b of slot s is held in bank ``b mod BANKS``, row
 is sampled on the R channel, and the write always wins its bank. The scheduler
 knows a cycle ahead which bank each write will use, and holds back only a read
 of that bank in that cycle. Reads of a page that is still arriving therefore
-run at full rate: the write that can meet the read of beat b belongs to beat
-b + 2, which is never in beat b's bank, even across the start of the next page,
-because every page starts in bank 0.
+run at full rate. The write that can meet the read of beat b is that of the
+beat sampled two cycles after it, which is beat b + 2 when R has no gap. That
+beat is never in beat b's bank, even across the start of the next page,
+because every page starts in bank 0. With a one-cycle gap it is beat b + 1, or
+beat 0 of the next page after beat 63. At 4 and 5 banks that is still another
+bank. At 3 banks beat 63 and the next page's beat 0 share bank 0, so beat 63
+can reach a port one cycle late when the next burst starts exactly two cycles
+after it.
 
 Each bank performs at most one read a cycle. The read goes to every port that
 is waiting on that same slot and beat, so a page that eight tiles share is read

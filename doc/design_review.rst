@@ -1,0 +1,158 @@
+Design review of the KV-page broadcast gather
+=============================================
+
+The plan was reviewed against the requirements before any design work. Each
+fault below was shown with a concrete case, worked by hand or with a small
+calculation. No flow or simulation was run for the review. Rows 1 to 11 come
+from that review, and rows 12 to 15 from a further reading of the plan. The
+design carries every fix.
+
+The last column names the run that must show each fix works. Bench runs are
+the testbench's ``+test=NAME`` runs. The Murphi models ``slot_messages`` and
+``scheduler_pipeline`` run with ``make model``, and the Python model's
+scenarios with ``make model-check``. None of these runs has been made yet, and
+their results will be recorded with them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 37 8 32 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - At 4 banks, slot 1 holds a complete page while slot 2's burst waits 100
+       cycles for its first beat. Reads were kept off bank 0 (beat 0 of every
+       page) while a burst was outstanding, and the page took about 164
+       cycles (0.39 beats a cycle).
+     - high
+     - The beat moves from the ingress register to a write register in its
+       bank's channel and is written a cycle later. The scheduler blocks a
+       bank only in the cycle in which the registered ingress valid puts a
+       write there.
+     - backpressure (stored page streaming while the next burst's first beat
+       is late and R has gaps, egress rate checked), ``scheduler_pipeline``
+   * - 2
+     - At 3 banks under the old write timing, the write that met beat b's read
+       was beat b + 3, in the same bank, and each beat took 8 cycles.
+     - medium
+     - The timing of row 1 makes the conflicting write beat b + 2, which is
+       never in beat b's bank for 3 to 5 banks.
+     - latency at ``BANKS`` = 4, ``scheduler_pipeline`` at 3, 4 and 5 banks
+   * - 3
+     - A port that popped a slot at beat 63 ignored the tile's later ack, and
+       after 16 pages ``desc_ready`` stayed low. An ack for a slot deeper in a
+       queue freed it for reuse, and the port then streamed the new page.
+     - high
+     - A slot stays in the port's queue until acked, and delivery uses a
+       pointer of its own. Only an ack of the oldest unacknowledged slot is
+       accepted, and it ends that slot's delivery. Other acks are ignored and
+       counted.
+     - acks (normal, early, out of order, repeated, unheld), ``slot_messages``
+   * - 4
+     - The kit's SRAM simulation model ORs a write into the old word. After
+       slot 0 is reused, page 16's beat 0 reads back as page 0 OR page 16.
+     - high for the project's own simulations
+     - The specification assumes an overwriting macro, as the sign-off
+       simulations do, and the project's simulations use an overwriting model
+       with the kit's pins.
+     - reuse (each slot reused, a page of ones followed by a page of zeros)
+   * - 5
+     - Group 3's map is rewritten while a group 3 descriptor is taken, and the
+       slot's mask and a port's queue see different values, losing a page or
+       a slot. A limit changed from 4 to 8 can read as 12 or 0.
+     - high
+     - The core keeps working copies, loaded through the request and
+       acknowledge handshake as a qualified crossing. A write completes after
+       the copy changes between two allocations. After either reset the
+       copies are reloaded before ``desc_ready`` rises.
+     - config, resets, the crossings check
+   * - 6
+     - The manager drives NONSEQ at the first edge after ``hresetn`` rises,
+       while the synchronizer still holds the address-phase registers in
+       reset. AHB cannot stall an address phase, so the write is lost or the
+       read returns the reset value.
+     - high
+     - The address-phase registers have no reset and load IDLE while
+       ``hresetn`` is low. Credit counters reset to the full count, and no
+       credit pulse is needed in the same window.
+     - resets (AHB read and write in the first cycle after each reset, egress
+       traffic in the first cycle after ``core_rst_n``)
+   * - 7
+     - Beat 17 of slot 4 returns SLVERR, and every consumer takes the page as
+       good.
+     - medium
+     - A slot error bit goes out on ``egress<p>_error`` with beat 63. The
+       first error's slot and address are kept in a status register.
+     - errors (SLVERR and DECERR on chosen beats)
+   * - 8
+     - Over the macros only M6 runs east-west, and with the stock M6 straps
+       and the kit's blanket 0.25 adjustment about 844 tracks remain for the
+       score bus (576) and the write data (256), 99% full. Moving the score
+       bus into the band fills the band to 121%.
+     - high
+     - No M6 straps over the macros, since M5 reaches their pins. Adjustments
+       are set per layer, the specification gives a track budget by region
+       and layer, and the trial placement is routed globally before RTL
+       freeze. A region much above 70% changes the macro arrangement.
+     - trial placement global route, with its congestion map
+   * - 9
+     - The 44 um centre gap held about 2,580 flops and an 8,700-mux readiness
+       lookup, 70 to 85% full once repair and scan are counted, while the east
+       column held 260 um2 in 3,360 um2.
+     - medium
+     - The east column is 10 um, the gap about 66 um, and the second score
+       stage sits in the west column.
+     - placed density map
+   * - 10
+     - The SRAMs alone give about 2.2 W/mm2 over the bank pairs. Scaled from
+       another grid, a 40 um checkerboard of bumps gives a drop of about 2.9%.
+     - medium
+     - The drop over the macro row is computed on the first placed grid before
+       RTL freeze, and the M5 and M7 straps over the macros are widened until
+       it fits. The 2.9% was scaled, not computed.
+     - IR on the first placed grid, then the sign-off IR check
+   * - 11
+     - At 5 banks the core at 46% is about 312 um wide, and a row with the
+       4-bank columns and gap needs about 323 um.
+     - low
+     - The specification gives the row for each accepted bank count, with a
+       narrower west column and gap at 5 banks.
+     - floorplan check at the bank count chosen after trial synthesis
+   * - 12
+     - Ports that drift apart never realign under round-robin. With eight
+       ports on eight different beats of one page, each beat of progress
+       takes eight reads and one write on four banks, so throughput stays at
+       4/9 = 0.44 beats a cycle.
+     - high
+     - Each bank serves the oldest page first, then the lowest beat. Leading
+       ports wait and lagging ports merge with them.
+     - drift, the Python model's drift scenario
+   * - 13
+     - An AHB reset during a group-map transfer could load a torn map into the
+       core, because the ``hclk`` register resets while the core samples it.
+     - high
+     - The data crosses from a transfer register with no reset, which loads
+       only when request and acknowledge are both idle. The defaults are sent
+       afterwards by the same handshake.
+     - config (``hresetn`` pulse during a map write), resets
+   * - 14
+     - The first AHB transfer after reset could be lost, because ``hresetn``
+       had no timing budget.
+     - high
+     - ``hresetn`` is released synchronously to ``hclk`` within the 1.0 ns
+       AHB input budget and is timed to the address-phase registers. Only the
+       reset synchronizer's asynchronous pins are exempt.
+     - resets (first-cycle access), the timing constraints in ``func``
+   * - 15
+     - At 3 or 5 banks with a slot limit, a page's stream meets the next page
+       at a slot change (slot 7 beat 62 and slot 0 beat 0 both in bank 0), and
+       the read takes 8 cycles.
+     - medium
+     - Every page starts in bank 0, with ``ROWS_PER_SLOT`` = ceil(64 /
+       ``BANKS``) rows (22 at 3 banks with 11 slots, 13 at 5 banks with 19
+       slots).
+     - ``scheduler_pipeline`` at 3 and 5 banks, the Python model's bank-count
+       scenario (the bench runs at ``BANKS`` = 4)
