@@ -85,11 +85,16 @@ following:
 
 * ``desc_ready``, ``m_axi_arvalid``, ``m_axi_rready`` and every
   ``egress<p>_valid`` are low from the first ``core_clk`` edge at which
-  ``core_rst_n`` is low until after the copies below have been reloaded.
-  ``egress<p>_credit`` and ``egress<p>_ack_valid`` are ignored during that time.
+  ``core_rst_n`` is low until the internal reset ends, and ``desc_ready`` stays
+  low until the copies below have been reloaded. ``egress<p>_credit`` and
+  ``egress<p>_ack_valid`` are ignored while the internal reset lasts.
 * An AHB access that needs the core domain and starts while the core is in
-  reset, or is waiting on the core when the reset is seen, ends with an ERROR
-  response.
+  reset ends with an ERROR response. The ``hclk`` side learns the core's reset
+  state through a synchronizer, so it treats the core as in reset until up to
+  6 ``hclk`` cycles after ``core_rst_n`` rises, and an access in that window
+  can still end with ERROR. An access that is waiting on the core when the
+  reset begins ends with ERROR, or with OKAY if the core answered before the
+  reset was seen.
 * After ``core_rst_n`` rises, the core-domain copies of every group's map and
   limit are reloaded from the ``hclk`` registers. ``desc_ready`` rises only
   after all eight groups have been loaded. ``m_axi_rready`` rises within 4
@@ -374,8 +379,8 @@ with an ERROR response and changes nothing. An address that is not in the map
 reads as 0 and ignores writes, with an OKAY response. ERROR takes the usual two
 cycles (``hresp`` high with ``hreadyout`` low, then both high).
 
-Registers in the ``hclk`` domain (``ID``, ``GROUP_CFG``) are read and written
-with no wait state. An access to core state (a write of ``GROUP_CFG``, or any
+Registers in the ``hclk`` domain (``ID``, ``GROUP_CFG``) are read with no wait
+state. An access to core state (a write of ``GROUP_CFG``, or any
 access to the counters and the error record) crosses to the core domain
 through a request and acknowledge handshake with held data, and has wait states
 until the core has answered. A ``GROUP_CFG`` write completes only after the
