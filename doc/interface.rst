@@ -106,7 +106,9 @@ An AHB reset alone does the following:
   progress is dropped. ``hreadyout`` is high while ``hresetn`` is low.
 * The core domain keeps running. Pages in flight keep streaming, and acks and
   credits keep working. From at most 5 ``core_clk`` cycles after ``hresetn``
-  falls, ``desc_ready`` is low.
+  falls, ``desc_ready`` is low. Descriptors already in the descriptor buffer
+  are still taken, each with its group's core copy as it stands, which is the
+  old map and limit until that group's default has arrived.
 * After ``hresetn`` rises, the default maps and limits are sent to the core
   copies, and ``desc_ready`` rises again once all eight have arrived.
 * A transfer between the clocks that was in progress when ``hresetn`` fell
@@ -179,6 +181,8 @@ The manager has no ID ports. Every read uses one ID, so read data returns in
 request order and bursts are never interleaved. One burst is issued a page, in
 allocation order. At most ``SLOTS`` bursts are outstanding, and ``m_axi_rready``
 never falls between beats, because space was allocated before the read.
+``m_axi_araddr`` is unknown until the first read address has been issued,
+because its register has no reset.
 
 The block counts beats itself. Beat 63 of each burst ends the burst whatever
 ``m_axi_rlast`` says. A beat whose ``m_axi_rlast`` disagrees with its beat
@@ -374,14 +378,15 @@ The subordinate has the usual AHB-Lite signals (``hsel``, ``haddr[11:0]``,
 ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hwdata[31:0]``, ``hready``,
 ``hreadyout``, ``hrdata[31:0]``, ``hresp``) on ``hclk``. A transfer is sampled
 when ``hsel``, ``htrans[1]`` and ``hready`` are high. Only 32-bit accesses
-(``hsize`` 2) to word addresses are supported. Any other size or alignment ends
-with an ERROR response and changes nothing. An address that is not in the map
-reads as 0 and ignores writes, with an OKAY response. ERROR takes the usual two
+(``hsize`` 2) to word addresses are supported. Any other size or alignment, at
+any address in the map or not, ends with an ERROR response and changes
+nothing. An address that is not in the map reads as 0 and ignores writes,
+with an OKAY response and no wait state. ERROR takes the usual two
 cycles (``hresp`` high with ``hreadyout`` low, then both high).
 
 Registers in the ``hclk`` domain (``ID``, ``GROUP_CFG``) are read with no wait
-state. An access to core state (a write of ``GROUP_CFG``, or any
-access to the counters and the error record) crosses to the core domain
+state. An access to core state (a write of ``GROUP_CFG``, or any access to the
+counters, the error record and ``SLOTS_BUSY``) crosses to the core domain
 through a request and acknowledge handshake with held data, and has wait states
 until the core has answered. A ``GROUP_CFG`` write completes only after the
 core copy of that group has changed, and the copy changes between two
@@ -408,8 +413,9 @@ whole new ones, never a mix.
      - RW
      - 7:0 port mask, 12:8 slot limit
      - mask 0xFF, limit ``SLOTS``
-     - Map and limit of group g (0 to 7). A limit above ``SLOTS`` acts as
-       ``SLOTS``. A limit of 0 stops the group. Other bits read as 0.
+     - Map and limit of group g (0 to 7). A limit above ``SLOTS`` reads back
+       as written and acts as ``SLOTS``. A limit of 0 stops the group. Other
+       bits read as 0.
    * - 0x100
      - ``DESC_ACCEPTED``
      - RO
@@ -448,7 +454,8 @@ whole new ones, never a mix.
      - 31 valid, 9:8 response, ``SLOT_BITS``-1:0 slot
      - 0
      - Slot and response of the first error beat since reset or since the
-       last write. A write of any value clears the record.
+       last write. A write of any value clears the record, ``ERROR_ADDR``
+       included.
    * - 0x118
      - ``ERROR_ADDR``
      - RO
@@ -463,10 +470,13 @@ whole new ones, never a mix.
      - One bit a slot, set while the slot is allocated.
 
 The counters, the error record and ``SLOTS_BUSY`` live in the core domain and
-reset with ``core_rst_n``. Counters wrap at 2^32. A write to a read-only
-register is ignored with an OKAY response, except that it still ends with
-ERROR when the core is in reset, like every other access to core state. A
-misplaced ``m_axi_rlast`` records response 0 in ``ERROR_SLOT``.
+reset with ``core_rst_n``. Counters wrap at 2^32. A write to ``ID`` is
+ignored with an OKAY response and no wait state. A write to a read-only
+register in the core domain is ignored as well, but it crosses to the core like
+every other access to core state, so it has wait states and ends with ERROR
+when the core is in reset. A misplaced ``m_axi_rlast`` records response 0 in
+``ERROR_SLOT``, unless the beat also has an error response (2 or 3), which is
+then recorded.
 
 Bank access
 -----------

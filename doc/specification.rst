@@ -14,8 +14,9 @@ What you see at the ports and in the registers is specified in *Interface of
 the KV-page broadcast gather*, and this document does not repeat it. Here you
 find the pipeline, the floorplan, the clocks, the resets and the power grid,
 with the arithmetic behind each size and margin. The figures below were
-computed by hand from the kit's LEF and Liberty files and are estimates. None
-has been measured yet. Measured figures will be recorded with their runs.
+computed by hand from the kit's LEF and Liberty files and are estimates,
+except the trial synthesis under `Size`_. No layout figure has been measured
+yet. Measured figures will be recorded with their runs.
 
 Pipeline
 --------
@@ -36,7 +37,7 @@ Cycle n in the table is the cycle that ends with edge t + n.
      - north centre
    * - 1
      - beat moves to its bank, ready bit set
-     - bank write and command registers, ready bit
+     - bank write register, ready bit
      - bank channel, centre
    * - 2
      - SRAM write, and each port's next two beats and credits checked
@@ -44,7 +45,7 @@ Cycle n in the table is the cycle that ends with edge t + n.
      - bank, centre
    * - 3
      - one read granted per bank, with delivery mask, pointers and credits
-     - bank command register (read), grant sideband
+     - bank read command register
      - centre
    * - 4
      - read command on the SRAM pins
@@ -98,7 +99,7 @@ clock-to-output at a moderate load and about 30 ps setup. The period is
      - Left for wire
    * - command or write register to SRAM pins (setup 50 ps)
      - 1,000 - 30 - 75 - 50
-     - 845 ps for at most 84 um in the channel
+     - 845 ps for the address mux and at most 84 um in the channel
    * - SRAM to bank read register
      - 1,000 - 30 - 240 - 30
      - 700 ps for at most 40 um down the channel
@@ -109,10 +110,12 @@ clock-to-output at a moderate load and about 30 ps setup. The period is
      - 1,000 - 550 - 30 - 75
      - 345 ps for the few microns to the pin
 
-Each bank has one command register (row, write enable, chip enable), loaded
-in cycle 1 for a write and in cycle 3 for a read. Both would load at the same
-edge only for a read of the bank that the write uses. The scheduler holds
-such a read back, and the register drives the SRAM pins without a mux.
+Each bank has a write register (valid, row, data), loaded in cycle 1, and a
+read command register, loaded in cycle 3. A 2:1 mux in the bank puts the
+write's row on the SRAM address pins whenever the write is valid, and the chip
+enable is the OR of the two valid bits. The scheduler never grants a read of
+the bank that a write uses in the same cycle, so the write never displaces a
+read.
 
 The bank read register is the only register between the SRAM and the port
 registers. It stays because it keeps the SRAM's output load to one flop and a
@@ -223,6 +226,113 @@ in a different bank. At 3 or 5 banks with a slot limit, slot 7 beat 62 and
 slot 0 beat 0 were both in bank 0, and the stream slipped a cycle at each such
 slot change. Starting every page in bank 0 costs the spare rows in the table
 (14 at 3 banks, 9 at 5).
+
+Units
+-----
+
+Page fetch
+~~~~~~~~~~
+
+Descriptors enter a two-entry buffer. ``desc_ready`` is a register, loaded
+with ``config_loaded`` and with room for one more descriptor after the current
+cycle, so it falls one edge after ``config_loaded``. The buffer and the core
+copies of the maps and limits are core state, and an ``hclk`` reset clears
+neither. Descriptors already in the buffer are therefore still taken during
+an ``hclk`` reset (see *Interface of the KV-page broadcast gather*, section
+Clocks and resets).
+
+While the head descriptor has a nonzero map and a slot is free, the lowest
+free slot's consumer mask, group and age bits, the fetch ring's tail entry and
+the queue tail entry of every port in the map are written in each cycle,
+whether or not the descriptor is then taken. Only the ring and queue pointers,
+the slot-free register and the counters depend on the take. A free slot's
+state is not read and a tail entry is not live while a slot is free, so these
+writes change nothing that is used, and they keep the take off every clock
+gate's enable.
+
+The fetch ring has ``SLOTS`` entries in allocation order, each holding a slot
+number and a page address. Its tail pointer moves on a take, its issue
+pointer when the AR register loads, and its receive pointer after beat 63 of
+a burst. The one ring is therefore both the queue of reads to issue and the
+record of which slot each R burst fills, and the page address is kept per
+ring entry, not per slot.
+
+The slot, response and page address of an error beat are taken from the
+ring's receive entry at the edge at which the beat is sampled on R, and they
+reach the error record at the next edge.
+
+Tracker
+~~~~~~~
+
+A slot's 64 ready bits are set from the ingress register as its beats arrive,
+and they are cleared together when the slot is released and at reset, not at
+allocation. No port reads a free slot's bits, so the result is the same, and
+the wide clear sits on the release path, which is shallower than the take
+path. R data arrives in order and the block counts beats itself, so the ready
+bit of beat 63 serves as the flag that all 64 beats have been received, which
+the release condition uses.
+
+Scheduler
+~~~~~~~~~
+
+The age order is kept in an age matrix, one flop for each pair of slots (120
+at 16 slots), written when a slot is staged for allocation. Each port keeps a
+registered vector of the slots older than its delivery slot, loaded from the
+matrix when delivery moves. Sequence numbers compared modulo their range
+would not do, because a slot held by a tile that never acks can be more than
+2 x ``SLOTS`` allocations old, and a serial comparison would then invert the
+order.
+
+Each bank's read command register holds the valid bit, the delivery mask, the
+row, the slot, the beat number and the error bit, which is the slot's error
+flag on beat 63 and 0 on every other beat. The valid bit and the mask have a
+reset. The other fields load in every cycle with no enable and no reset, and
+the grant logic drives them to zero when the bank is idle. The valid bit is a
+flop of its own, not decoded from the mask, because it drives the SRAM chip
+enable directly.
+
+Ignored acks are registered, summed over the eight ports and registered
+again, so ``ACK_ERRORS`` counts an ignored ack three edges after its ack
+register loads. This keeps the count off the ack check's path, and the delay
+is not visible at the ports.
+
+Banks and egress ports
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each bank carries the read command's delivery mask, slot, beat and error bit
+one cycle beside the SRAM read. Its bank read register and sideband load only
+after a real read, because the macro's output is undefined in any other
+cycle. In the same cycle each port registers the index of the one bank whose
+delayed mask includes it, and its port register then takes data, slot, beat
+and error from that bank. ``egress<p>_last`` is decoded at the port register
+from the beat number, so the bank sideband carries no last bit.
+
+Register block
+~~~~~~~~~~~~~~
+
+The ``hclk`` side answers ``ID``, ``GROUP_CFG`` reads and unmapped addresses
+with no wait state. A ``GROUP_CFG`` write and every access to the core space
+(0x100 to 0x11C), writes to its read-only registers included, go through the
+handshake under `Crossings`_. The size and alignment check comes first and
+applies to every address, so a bad access ends with ERROR without starting a
+handshake, whatever the state of the core.
+
+A ``GROUP_CFG`` register is written from the transfer register when its write
+completes, not in the data phase, so a write that ends with ERROR leaves it
+unchanged. The register keeps the limit as written, and the core copy
+saturates it at ``SLOTS`` when it loads. The error record (``ERROR_SLOT`` and
+``ERROR_ADDR``) is one set of core registers, cleared as a whole by a write
+of ``ERROR_SLOT``.
+
+``config_loaded`` is the AND of eight copy-loaded flags and the ``hclk``
+status synchronizer's output, with no register after it. Either reset clears
+the flags, and each copy load sets one. After ``hresetn`` falls,
+``config_loaded`` is low from the third ``core_clk`` edge (the fourth when the
+first stage resolves late), and ``desc_ready`` from the fifth at the latest.
+If the last reload after a core reset lands in those first cycles, before the
+synchronizer has passed the ``hclk`` reset on, ``config_loaded`` can rise for
+a cycle or two before it falls. The copies are then whole and equal to the
+``GROUP_CFG`` registers as they stood before ``hresetn`` fell.
 
 Size
 ----
@@ -350,6 +460,45 @@ At 46% utilization, macros included, the core needs
 um. This document uses the 280 x 140 um outline of the plan, which is 47% by
 the same count and within the error of the estimate. Synthesis gives the real
 figure, and the outline is fixed at RTL freeze.
+
+Trial synthesis maps the RTL with yosys (``synth -flatten``, then
+``dfflibmap`` and ``abc`` to the LVT slow-corner Liberty) at each accepted bank
+count. The counts are before buffering, hold repair, scan and clock tree. The
+path depth comes from a separate ``abc`` mapping of the combinational logic
+alone, as the longest chain of cells between flops.
+
+.. list-table:: Trial synthesis, before buffering
+   :header-rows: 1
+
+   * - ``BANKS``
+     - 3
+     - 4
+     - 5
+   * - mapped cells
+     - 37,540
+     - 50,159
+     - 58,200
+   * - flops
+     - 8,856
+     - 10,141
+     - 11,654
+   * - clock gates
+     - 71
+     - 83
+     - 91
+   * - cell area, macros excluded
+     - 5,230 um2
+     - 6,430 um2
+     - 7,600 um2
+   * - deepest path (grant)
+     - 18 cells
+     - 19 cells
+     - 23 cells
+
+``BANKS`` = 4 is the bank count nearest the planned 52,000 cells, so it is
+kept. At 5 banks the grant path is 23 cells deep before any buffering, so
+5 banks elaborate and simulate but are not timed. The flow builds 4 banks
+only.
 
 Floorplan
 ---------
@@ -624,49 +773,107 @@ read path see no skew.
 Crossings
 ~~~~~~~~~
 
-An AHB access to core state crosses through a four-phase request and
-acknowledge handshake. The data is held in a transfer register on the
-``hclk`` side, which has no reset and loads only while request and
+An AHB access to core state, and every reload of a core copy, crosses
+through a four-phase request and acknowledge handshake. The data is held in
+an 18-bit transfer register on the ``hclk`` side (command kind, write, group,
+mask and limit), which has no reset and loads only while request and
 acknowledge are both low. No reset can therefore change it while the core
-samples it. The core answers a read from a response register held the same
-way.
+samples it. The core captures it into its command register through a clock
+gate enabled by the request synchronizer's output. The core answers a read
+from a 32-bit read hold register, which has no reset and loads at the edge at
+which the acknowledge rises. The ``hclk`` side takes it into ``hrdata`` only
+while its acknowledge synchronizer's output is high. Reloads go ahead of AHB
+accesses.
 
 .. list-table::
    :header-rows: 1
 
    * - Crossing
      - Scheme
+     - Instance (wrapper)
      - Stages
    * - request, ``hclk`` to core
-     - synchronizer
+     - synchronizer, reset with the core
+     - ``u_request_sync`` (``sync_3ff``)
      - 3
    * - acknowledge, core to ``hclk``
-     - synchronizer
+     - synchronizer, reset with ``hclk``
+     - ``u_acknowledge_sync`` (``sync_2ff``)
      - 2
-   * - transfer register to core
+   * - transfer register to core command register
      - qualified by the request
      - held
-   * - response register to ``hclk``
+     -
+   * - read hold register to ``hrdata``
      - qualified by the acknowledge
      - held
-   * - core status (in reset) to ``hclk``, with no reset
-     - synchronizer
+     -
+   * - core status (in reset) to ``hclk``
+     - synchronizer, no reset
+     - ``u_core_status_sync`` (``sync_3ff``)
      - 3
    * - ``hclk`` status (in reset) to core
-     - synchronizer
+     - synchronizer, reset with the core
+     - ``u_hclk_status_sync`` (``sync_3ff``)
      - 3
-   * - ``core_rst_n``, ``hresetn``
+   * - ``core_rst_n``
      - reset synchronizer, asynchronous assertion
+     - ``u_core_reset_sync`` (``reset_sync``)
+     - 2
+   * - ``hresetn``
+     - reset synchronizer, asynchronous assertion
+     - ``u_hclk_reset_sync`` (``reset_sync``)
      - 2
 
-The core status synchronizer has no reset, so that the ``hclk`` side sees
-the core's real state from the first cycle after its own reset. The other
-synchronizers are reset with the domain that they run in. Every path between
-the clocks is bounded by a maximum delay of one ``core_clk`` period. That is
-shorter than the request's three stages, and the held data settles before the
-core takes it. The reset synchronizers use ``DFFASRHQNx1``, the kit's only
-flop with an asynchronous reset. The other flops have a synchronous reset or
-none.
+The synchronizers sit in the register block, ``u_regs``, and the reset
+synchronizers at the top. The core status synchronizer has no reset, so that
+the ``hclk`` side sees the core's real state from the first cycle after its
+own reset. The other synchronizers are reset with the domain that they run
+in. Every path between the clocks is bounded by a maximum delay of one
+``core_clk`` period. That is shorter than the request's three stages, and the
+held data settles before the core takes it. The reset synchronizers use
+``DFFASRHQNx1``, the kit's only flop with an asynchronous reset. The other
+flops have a synchronous reset or none.
+
+The handshake runs as follows when the channel is free. ``hclk`` edges count
+from the launch edge L, at which the transfer register loads, and
+``core_clk`` edges from the first core edge after L. A synchronizer whose
+first stage resolves late adds one edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - ``hclk`` L - 1
+     - AHB address phase sampled, ``hreadyout`` falls
+   * - ``hclk`` L
+     - transfer register loads, request rises
+   * - ``core_clk`` 3
+     - request leaves its synchronizer
+   * - ``core_clk`` 4
+     - command register captures the transfer
+   * - ``core_clk`` 5
+     - core copy or read hold loads (or the error record clears), acknowledge
+       rises
+   * - ``hclk`` L + 3
+     - acknowledge leaves its synchronizer
+   * - ``hclk`` L + 4
+     - ``hreadyout`` rises with OKAY, request falls, ``GROUP_CFG`` or
+       ``hrdata`` loads
+   * - ``core_clk``, 3 edges after the request falls
+     - request low in the core, acknowledge falls at the next edge
+   * - ``hclk`` L + 7
+     - acknowledge low again on the ``hclk`` side
+   * - ``hclk`` L + 8
+     - earliest next launch
+
+A ``GROUP_CFG`` write or an access to a core register therefore has 5 wait
+states, or 6 when a synchronizer resolves late, and a whole handshake takes
+about 8 ``hclk`` cycles (20 ns). After either reset the eight copies are
+reloaded first, which takes about 150 ``core_clk`` cycles. An access to core
+state that is sampled during a reset or just after it waits behind the
+reload, with about 70 wait states.
 
 Scan
 ~~~~
@@ -687,55 +894,69 @@ Resets
 Both resets assert asynchronously through their synchronizers and reach the
 rest of the logic as synchronous resets. A minimum length must let the other
 domain see the reset and bring the handshake back to idle before the reset
-ends. A synchronizer takes up to one period more than its stages, for a first
-sample that resolves late. The sums below take the slower case, in which a
-signal must also have passed the far synchronizer before the reset ends, so
-they hold whether or not that synchronizer is itself in reset. The 7-stage
-pipeline adds nothing, because its valid bits have ungated synchronous resets
-and clear at the first edge.
+ends. The figures below allow each synchronizer one extra edge for a first
+stage that resolves late. The 7-stage pipeline adds nothing, because its
+valid bits have ungated synchronous resets and clear at the first edge.
 
-.. list-table:: ``core_rst_n`` (estimate)
+.. list-table:: ``core_rst_n``
    :header-rows: 1
 
    * - Step
-     - Worst case
+     - Latest, from the fall
    * - core registers clear, the acknowledge falls
-     - 1 ``core_clk``, 1 ns
-   * - the ``hclk`` side sees the core status
-     - 4 ``hclk``, 10 ns
-   * - it ends a waiting access with ERROR and drops its request
-     - 1 ``hclk``, 2.5 ns
-   * - the request's fall passes the core's request synchronizer
-     - 4 ``core_clk``, 4 ns
-   * - total
-     - 17.5 ns
+     - 1 ns (1 ``core_clk``)
+   * - the core status synchronizer passes the reset to the ``hclk`` side
+     - 10 ns (4 ``hclk``)
+   * - the ``hclk`` side ends a waiting access with ERROR and drops its request
+     - 12.5 ns (1 ``hclk`` more)
 
-The core must not leave reset before the last step, or it would take the stale
-request and apply an access that was answered with ERROR. The specification's
-40 ns (16 ``hclk`` cycles) is more than twice this sum.
+The request synchronizer is reset with the core, and it samples the request
+again once the internal core reset ends, two ``core_clk`` edges after
+``core_rst_n`` rises. The request must be low by then, or the core would take
+the stale request and apply an access that was answered with ERROR. The
+register block therefore needs ``core_rst_n`` low for about 11 ns (12.5 ns
+less those two edges), or 13 ns (5 ``hclk`` cycles) if no credit is taken for
+them. The interface's minimum of 40 ns (16 ``hclk`` cycles) is about three
+times this. It also covers the slower case in which the request's fall would
+have to pass its synchronizer before the core leaves reset (4 ``core_clk``
+more, 16.5 ns in all).
 
-.. list-table:: ``hresetn`` (estimate)
+.. list-table:: ``hresetn``
    :header-rows: 1
 
    * - Step
-     - Worst case
+     - Latest, from the fall
    * - ``hclk`` registers clear, the request falls
-     - 1 ``hclk``, 2.5 ns
+     - 2.5 ns (1 ``hclk``)
    * - the fall passes the core's request synchronizer
-     - 4 ``core_clk``, 4 ns
+     - 6.5 ns (4 ``core_clk`` more)
    * - the core drops its acknowledge
-     - 1 ``core_clk``, 1 ns
-   * - the fall passes the ``hclk`` acknowledge synchronizer
-     - 3 ``hclk``, 7.5 ns
-   * - total
-     - 15 ns, 6 ``hclk`` cycles
+     - 7.5 ns (1 ``core_clk`` more)
 
-The ``hclk`` side must not leave reset before the last step, or a late
-acknowledge of the dropped transfer could be taken as the answer to the first
-default that it sends. The specification's 8 ``hclk`` cycles leave two
-cycles of margin, and the reset synchronizer adds two more after ``hresetn``
-rises. The core sees the ``hclk`` reset within the same window and holds
-``desc_ready`` low until the defaults have arrived.
+The acknowledge synchronizer is reset with the ``hclk`` side, and the internal
+``hclk`` reset ends two ``hclk`` edges after ``hresetn`` rises. With
+``hresetn`` low for one ``hclk`` cycle the internal reset lasts about 7.5 ns
+from the fall, and with two cycles 10 ns, so the acknowledge has fallen before
+the synchronizer samples it again. A late acknowledge of the dropped transfer
+therefore cannot be taken as the answer to the first default that the ``hclk``
+side sends. The ``hclk`` status synchronizer clears the copy-loaded flags from
+at most 4 ns after the fall until at least 3 ``core_clk`` edges after the
+internal ``hclk`` reset ends, so no copy load from before the reset is
+counted. The register block therefore needs 1 to 2 ``hclk`` cycles of
+``hresetn``. The interface's minimum of 8 ``hclk`` cycles (20 ns) leaves at
+least 6 cycles of margin. It also covers the slower case in which the
+acknowledge's fall would have to pass its synchronizer before the reset ends
+(3 ``hclk`` more, 15 ns in all).
+
+The internal core reset ends at the second ``core_clk`` edge after
+``core_rst_n`` rises, or the third when the first stage resolves late.
+``m_axi_rready`` comes from a flop and rises one edge later, within the 4
+cycles that the interface allows. From that edge the ack and credit input
+registers, which the internal reset holds at 0, sample the pins.
+``desc_ready`` stays low until ``config_loaded`` is 1. Registers that only
+carry data qualified by a valid bit have no reset, for example the AR
+address, the ingress and write data, the bank read register and the egress
+data.
 
 A core reset alone clears the core and its link partners, which share
 ``core_rst_n``, and leaves the ``hclk`` registers as they are. The copies of
