@@ -1,0 +1,40 @@
+# KV-page broadcast gather
+
+SHELL  := /bin/bash
+CONFIG := signoff/kv_page_gather.toml
+PYTHON3 ?= python3
+export TMPDIR := /tmp
+
+include flow/flow.mk
+include model/model.mk
+-include murphi/model.mk
+-include scripts/checks/checks.mk
+
+.PHONY: all ci bench bench-mutants flow-ci early floorplan-check signoff signoff-run
+
+all: signoff
+
+# Bench, design and lock, as CI runs them
+bench:
+	signoff run $(CONFIG) --only lock,design,bench,coverage --out build/signoff/bench
+
+bench-mutants:
+	signoff run $(CONFIG) --only mutants --out build/signoff/mutants
+
+# Flow through global placement, with the checks that CI holds it to
+flow-ci: place
+	$(FLOW_OPENROAD) scripts/check_flow_log.tcl
+
+early: | $(FLOW_RESULTS)/3_place.odb
+	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
+
+floorplan-check: | $(FLOW_RESULTS)/3_place.odb
+	$(FLOW_OPENROAD) scripts/check_floorplan.tcl
+
+ci: bench bench-mutants flow-ci early floorplan-check
+
+# Full sign-off from a clean checkout
+signoff-run:
+	signoff run $(CONFIG)
+
+signoff: final signoff-run own-checks
