@@ -1,0 +1,68 @@
+# Flow settings for kv_page_gather
+
+export PLATFORM    = asap7
+export DESIGN_NAME = kv_page_gather
+
+# Design and constraints
+# The flow times func with scan_enable left free, so that repair also sees the shift paths.
+export VERILOG_FILES          = $(FLOW_VERILOG_FILES)
+export SDC_FILE               = $(FLOW_SDC)
+export FLOW_MODE              = func
+export FLOW_SCAN_ENABLE_FREE  = 1
+export SYNTH_HDL_FRONTEND     = slang
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# Technology
+# LVT is the base. SLVT is loaded for repair only: flow.mk bars it in synthesis.
+export ASAP7_USE_VT          = LVT SLVT
+export CORNER                = WC
+export CORNERS               = slow fast
+export SLOW_LIB_FILES        = $(WC_NLDM_LIB_FILES) $(FLOW_SRAM_LIB)
+export FAST_LIB_FILES        = $(BC_NLDM_LIB_FILES) $(FLOW_SRAM_LIB)
+export ADDITIONAL_LIBS       = $(FLOW_SRAM_LIB)
+export ADDITIONAL_LEFS       = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/rc.tcl
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# Synthesis
+# No adder map and no ABC pass inside Yosys's synth, so the flow's ABC maps the adders for delay.
+export SYNTH_HIERARCHICAL = 0
+export ADDER_MAP_FILE     =
+export SYNTH_ARGS         = -noabc
+export ABC_AREA           = 0
+
+# Floorplan
+# A committed flow/outline.mk freezes the outline; until then outline.tcl computes it.
+ifneq ($(wildcard $(FLOW_DIR)/outline.mk),)
+include $(FLOW_DIR)/outline.mk
+else
+-include $(FLOW_BUILD)/outline.mk
+endif
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = $(MACRO_ROWS_HALO_X)
+export MACRO_PLACE_HALO    = $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_X)
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan/scan_replace.tcl
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL        = $(FLOW_DIR)/pdn_check.tcl
+export FASTROUTE_TCL       = $(FLOW_DIR)/fastroute.tcl
+
+# Placement
+export PLACE_DENSITY          = 0.62
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_IO_PLACEMENT_TCL   = $(FLOW_DIR)/pins.tcl
+export IO_PLACER_H            = M4 M6
+export IO_PLACER_V            = M5 M7
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/global_place_post.tcl
+export POST_RESIZE_TCL        = $(FLOW_DIR)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/place_report.tcl
+
+# Clock tree
+# The tree step's own repair is skipped: cts_repair.tcl repairs after reading the SDC again.
+export CTS_BUF_LIST           = $(shell cat $(FLOW_TECH_DIR)/clock_buffers.txt)
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
+export HOLD_SLACK_MARGIN      = 20

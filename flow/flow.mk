@@ -1,0 +1,71 @@
+# Physical flow through placement
+
+FLOW_ROOT        := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_DIR         := $(FLOW_ROOT)/flow
+FLOW_BUILD       := $(FLOW_ROOT)/build/flow
+FLOW_TECH_DIR    := $(FLOW_BUILD)/tech
+FLOW_HOME        ?= /opt/orfs/flow
+FLOW_DESIGN_JSON ?= $(FLOW_ROOT)/design.json
+FLOW_SDC         ?= $(FLOW_ROOT)/constraints/kv_page_gather.sdc
+override FLOW_CORES := 8
+FLOW_RESULTS     := $(FLOW_BUILD)/results/asap7/kv_page_gather/base
+FLOW_OPENROAD    := FLOW_DIR=$(FLOW_DIR) FLOW_BUILD=$(FLOW_BUILD) FLOW_RESULTS=$(FLOW_RESULTS) \
+  openroad -no_init -threads $(FLOW_CORES) -exit
+
+# Read the RTL file list from the design description
+FLOW_VERILOG_FILES = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(sys.argv[2] + "/" + f for f in d["files"]))' $(FLOW_DESIGN_JSON) $(FLOW_ROOT))
+
+# Run ORFS with the project's settings
+FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(FLOW_BUILD) NUM_CORES=$(FLOW_CORES) \
+  FLOW_DIR=$(FLOW_DIR) FLOW_BUILD=$(FLOW_BUILD) FLOW_TECH_DIR=$(FLOW_TECH_DIR) FLOW_SDC=$(FLOW_SDC) \
+  FLOW_VERILOG_FILES="$(FLOW_VERILOG_FILES)" \
+  FLOW_SRAM_LIB=$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
+
+.PHONY: flow-tech synth floorplan place flow-bumps flow-orfs
+
+# Choose the cells from the installed kit
+$(FLOW_TECH_DIR)/dont_use.txt: $(FLOW_DIR)/tech_setup.tcl
+	FLOW_TECH_DIR=$(FLOW_TECH_DIR) $(FLOW_OPENROAD) $(FLOW_DIR)/tech_setup.tcl
+
+flow-tech: $(FLOW_TECH_DIR)/dont_use.txt
+
+# Synthesize from the RTL
+define FLOW_SYNTH_RECIPE
+	@test -n "$(FLOW_VERILOG_FILES)" || { echo "synth: no RTL files in $(FLOW_DESIGN_JSON)"; exit 1; }
+	$(FLOW_ORFS) clean_synth
+	$(FLOW_ORFS) DONT_USE_CELLS="$(shell cat $(FLOW_TECH_DIR)/dont_use_synth.txt)" synth
+endef
+
+synth: flow-tech
+	$(FLOW_SYNTH_RECIPE)
+
+$(FLOW_RESULTS)/1_synth.odb: | flow-tech
+	$(FLOW_SYNTH_RECIPE)
+
+# Floorplan from the saved netlist
+define FLOW_FLOORPLAN_RECIPE
+	$(FLOW_OPENROAD) $(FLOW_DIR)/outline.tcl
+	$(FLOW_ORFS) clean_floorplan
+	$(FLOW_ORFS) DONT_USE_CELLS="$(shell cat $(FLOW_TECH_DIR)/dont_use.txt)" do-floorplan
+	$(FLOW_OPENROAD) $(FLOW_DIR)/bumps.tcl
+endef
+
+floorplan: flow-tech | $(FLOW_RESULTS)/1_synth.odb
+	$(FLOW_FLOORPLAN_RECIPE)
+
+$(FLOW_RESULTS)/2_floorplan.odb: | flow-tech $(FLOW_RESULTS)/1_synth.odb
+	$(FLOW_FLOORPLAN_RECIPE)
+
+# Place from the saved floorplan
+place: flow-tech | $(FLOW_RESULTS)/2_floorplan.odb
+	$(FLOW_ORFS) clean_place
+	$(FLOW_ORFS) DONT_USE_CELLS="$(shell cat $(FLOW_TECH_DIR)/dont_use.txt)" do-place
+
+# Write the bump feed points from the saved floorplan
+flow-bumps: | $(FLOW_RESULTS)/2_floorplan.odb
+	$(FLOW_OPENROAD) $(FLOW_DIR)/bumps.tcl
+
+# Run any ORFS target with the project's settings, e.g. make flow-orfs ORFS_TARGET=gui_place
+flow-orfs: flow-tech
+	$(FLOW_ORFS) DONT_USE_CELLS="$(shell cat $(FLOW_TECH_DIR)/dont_use.txt)" $(ORFS_TARGET)
