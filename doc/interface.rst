@@ -229,7 +229,9 @@ cycle and always in arrival order:
   ``DESC_ACCEPTED``.
 
 A head descriptor that waits blocks every descriptor behind it, including those
-of other groups.
+of other groups. A descriptor that transfers at edge d into an empty buffer,
+with a slot free and room in its group, takes its slot at edge d + 1, and its
+read address is presented from edge d + 2.
 
 Egress ports
 ~~~~~~~~~~~~
@@ -554,5 +556,10 @@ Where requests meet
      - ERROR response, and the ``hclk`` register does not change.
    * - Two descriptors that could take the same free slot
      - They cannot: descriptors are taken one at a time, in order.
+   * - An ack for a slot that the port does not hold, sampled at the edge
+       where that slot joins the port's queue
+     - It is judged against the queue after the join, so it is accepted as
+       the ack of the new page. One edge earlier it is ignored and counted.
+       Tiles never ack a slot that they have not received a beat of.
    * - An error beat and a write clearing ``ERROR_SLOT`` in one cycle
      - The clear happens first, and the error beat is recorded.

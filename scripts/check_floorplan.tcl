@@ -31,7 +31,7 @@ proc um {value} {
 }
 
 # Read the placed database
-foreach file {2_1_floorplan.odb 3_place.odb scan_chains.tsv} {
+foreach file {1_synth.odb 3_place.odb scan_chains.tsv} {
   if {![file exists $results/$file]} {
     puts "floorplan-check: FAIL missing $results/$file"
     exit 1
@@ -55,15 +55,14 @@ if {abs($die_w / $die_h - 2.0) <= 0.02} {
 
 # Check the starting utilization on the synthesized netlist
 set start_db [odb::dbDatabase_create]
-odb::read_db $start_db $results/2_1_floorplan.odb
+odb::read_db $start_db $results/1_synth.odb
 set start_block [[$start_db getChip] getBlock]
 set start_area 0.0
 foreach inst [$start_block getInsts] {
   set master [$inst getMaster]
   set start_area [expr {$start_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
-set start_core [$start_block getCoreArea]
-set start_utilization [expr {$start_area / ([um [$start_core dx]] * [um [$start_core dy]])}]
+set start_utilization [expr {$start_area / ([um [$core dx]] * [um [$core dy]])}]
 if {abs($start_utilization - $utilization_target) <= $utilization_tolerance} {
   pass [format "starting utilization %.1f%% (cells and macros of the synthesized netlist)" [expr {100 * $start_utilization}]]
 } else {

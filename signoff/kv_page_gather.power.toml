@@ -62,7 +62,6 @@ sources.VDD = [
   ["M9", 62.036, 140.000],
   ["M9", 62.036, 142.000],
   ["M9", 62.036, 144.000],
-  ["M9", 62.036, 146.000],
   ["M9", 54.036, 132.000],
   ["M9", 54.036, 134.000],
   ["M9", 54.036, 136.000],
@@ -70,7 +69,6 @@ sources.VDD = [
   ["M9", 54.036, 140.000],
   ["M9", 54.036, 142.000],
   ["M9", 54.036, 144.000],
-  ["M9", 54.036, 146.000],
   ["M9", 102.036, 12.000],
   ["M9", 102.036, 14.000],
   ["M9", 102.036, 16.000],
@@ -132,7 +130,6 @@ sources.VDD = [
   ["M9", 142.036, 140.000],
   ["M9", 142.036, 142.000],
   ["M9", 142.036, 144.000],
-  ["M9", 142.036, 146.000],
   ["M9", 134.036, 132.000],
   ["M9", 134.036, 134.000],
   ["M9", 134.036, 136.000],
@@ -140,7 +137,6 @@ sources.VDD = [
   ["M9", 134.036, 140.000],
   ["M9", 134.036, 142.000],
   ["M9", 134.036, 144.000],
-  ["M9", 134.036, 146.000],
   ["M9", 182.036, 12.000],
   ["M9", 182.036, 14.000],
   ["M9", 182.036, 16.000],
@@ -202,7 +198,6 @@ sources.VDD = [
   ["M9", 222.036, 140.000],
   ["M9", 222.036, 142.000],
   ["M9", 222.036, 144.000],
-  ["M9", 222.036, 146.000],
   ["M9", 214.036, 132.000],
   ["M9", 214.036, 134.000],
   ["M9", 214.036, 136.000],
@@ -210,7 +205,6 @@ sources.VDD = [
   ["M9", 214.036, 140.000],
   ["M9", 214.036, 142.000],
   ["M9", 214.036, 144.000],
-  ["M9", 214.036, 146.000],
   ["M9", 262.036, 12.000],
   ["M9", 262.036, 14.000],
   ["M9", 262.036, 16.000],
@@ -274,7 +268,6 @@ sources.VSS = [
   ["M9", 26.036, 140.000],
   ["M9", 26.036, 142.000],
   ["M9", 26.036, 144.000],
-  ["M9", 26.036, 146.000],
   ["M9", 18.036, 132.000],
   ["M9", 18.036, 134.000],
   ["M9", 18.036, 136.000],
@@ -282,7 +275,6 @@ sources.VSS = [
   ["M9", 18.036, 140.000],
   ["M9", 18.036, 142.000],
   ["M9", 18.036, 144.000],
-  ["M9", 18.036, 146.000],
   ["M9", 66.036, 12.000],
   ["M9", 66.036, 14.000],
   ["M9", 66.036, 16.000],
@@ -344,7 +336,6 @@ sources.VSS = [
   ["M9", 106.036, 140.000],
   ["M9", 106.036, 142.000],
   ["M9", 106.036, 144.000],
-  ["M9", 106.036, 146.000],
   ["M9", 98.036, 132.000],
   ["M9", 98.036, 134.000],
   ["M9", 98.036, 136.000],
@@ -352,7 +343,6 @@ sources.VSS = [
   ["M9", 98.036, 140.000],
   ["M9", 98.036, 142.000],
   ["M9", 98.036, 144.000],
-  ["M9", 98.036, 146.000],
   ["M9", 146.036, 12.000],
   ["M9", 146.036, 14.000],
   ["M9", 146.036, 16.000],
@@ -414,7 +404,6 @@ sources.VSS = [
   ["M9", 186.036, 140.000],
   ["M9", 186.036, 142.000],
   ["M9", 186.036, 144.000],
-  ["M9", 186.036, 146.000],
   ["M9", 178.036, 132.000],
   ["M9", 178.036, 134.000],
   ["M9", 178.036, 136.000],
@@ -422,7 +411,6 @@ sources.VSS = [
   ["M9", 178.036, 140.000],
   ["M9", 178.036, 142.000],
   ["M9", 178.036, 144.000],
-  ["M9", 178.036, 146.000],
   ["M9", 226.036, 12.000],
   ["M9", 226.036, 14.000],
   ["M9", 226.036, 16.000],
@@ -484,7 +472,6 @@ sources.VSS = [
   ["M9", 266.036, 140.000],
   ["M9", 266.036, 142.000],
   ["M9", 266.036, 144.000],
-  ["M9", 266.036, 146.000],
   ["M9", 258.036, 132.000],
   ["M9", 258.036, 134.000],
   ["M9", 258.036, 136.000],
@@ -492,5 +479,4 @@ sources.VSS = [
   ["M9", 258.036, 140.000],
   ["M9", 258.036, 142.000],
   ["M9", 258.036, 144.000],
-  ["M9", 258.036, 146.000],
 ]
