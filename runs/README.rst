@@ -1,0 +1,60 @@
+Runs
+====
+
+Each row is one run of the flow on the full design, in the order they were
+made. Setup figures are at the slow corner with 5% OCV and the clock
+uncertainty, in the func mode. A dash means the stage was not reached or the
+figure was not taken. The record named in the last column says what the run
+decided.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - synth-banks
+     - synthesis at 3, 4, 5 banks
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 6,430 at 4 banks (before buffering)
+     - `trial-synthesis.rst`_
+   * - place-1
+     - placement, no scan, 2:1 core
+     - +126.7
+     - 0
+     - -
+     - -
+     - -
+     - 19,920 with macros, 47.6%
+     - `placement.rst`_
+   * - cts-1
+     - clock tree trial on place-1
+     - +90.1
+     - -
+     - -84 (hold repair stopped)
+     - -
+     - -
+     - -
+     - `placement.rst`_
+   * - place-2
+     - placement with scan, 2:1 die
+     - +124.7
+     - 0
+     - -
+     - 0 (hand global route of place-1)
+     - -
+     - 20,753 with macros, 50.3%
+     - `placement.rst`_
+
+.. _trial-synthesis.rst: trial-synthesis.rst
+.. _placement.rst: placement.rst
