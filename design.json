@@ -52,8 +52,20 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=latency",
+      "+test=groups",
+      "+test=backpressure",
+      "+test=drift",
+      "+test=acks",
+      "+test=reuse",
+      "+test=config",
+      "+test=errors",
+      "+test=resets",
+      "+test=sweep",
+      "+test=resets +seed=2"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/kvg_model.py",

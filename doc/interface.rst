@@ -449,7 +449,7 @@ whole new ones, never a mix.
      - 31:0
      - 0
      - Acks ignored on every port together. Two ignored acks in one cycle
-       count 2.
+       count 2. An ack sampled at edge t is counted at edge t + 3.
    * - 0x114
      - ``ERROR_SLOT``
      - RW
