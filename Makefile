@@ -10,31 +10,25 @@ include model/model.mk
 -include murphi/model.mk
 -include scripts/checks/checks.mk
 
-.PHONY: all ci bench coverage bench-mutants flow-ci early floorplan-check signoff signoff-run
+.PHONY: all ci bench flow-ci early floorplan-check signoff signoff-run
 
 all: signoff
 
-# Bench, design and lock, as CI runs them
+# Lock, design, bench, coverage and mutants, as CI runs them
 bench:
-	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/bench
 
-coverage:
-	signoff run $(CONFIG) --only coverage --out build/signoff/coverage
-
-bench-mutants:
-	signoff run $(CONFIG) --only mutants --out build/signoff/mutants
-
-# Flow through global placement, with the checks that CI holds it to
+# Flow through placement, with the checks that CI holds it to
 flow-ci: place
 	FLOW_HOME=$(FLOW_HOME) FLOW_SDC=$(FLOW_SDC) $(FLOW_OPENROAD) scripts/check_flow_log.tcl
 
 early: | $(FLOW_RESULTS)/3_place.odb
-	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
+	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb -j 4 --out build/signoff/early
 
 floorplan-check: | $(FLOW_RESULTS)/3_place.odb
 	$(FLOW_OPENROAD) scripts/check_floorplan.tcl
 
-ci: bench bench-mutants flow-ci early floorplan-check
+ci: bench flow-ci early floorplan-check
 
 # Full sign-off from a clean checkout
 signoff-run:

@@ -10,8 +10,11 @@ design carries every fix.
 The last column names the run that must show each fix works. Bench runs are
 the testbench's ``+test=NAME`` runs. The Murphi models ``slot_messages`` and
 ``scheduler_pipeline`` run with ``make model``, and the Python model's
-scenarios with ``make model-check``. None of these runs has been made yet, and
-their results will be recorded with them.
+scenarios with ``make model-check``. All twelve bench runs pass on the RTL
+in ``signoff run --only bench``, every Murphi run passes and fails on the
+planted bad rules listed in the specification, and every Python scenario
+passes. The flow rows rest on the trial placement runs recorded in the run
+table. A row whose run has not been made says so.
 
 .. list-table::
    :header-rows: 1
@@ -32,8 +35,9 @@ their results will be recorded with them.
        bank's channel and is written a cycle later. The scheduler blocks a
        bank only in the cycle in which the registered ingress valid puts a
        write there.
-     - backpressure (stored page streaming while the next burst's first beat
-       is late and R has gaps, egress rate checked), ``scheduler_pipeline``
+     - drift (stored page streaming while the next burst's first beat is
+       100 cycles late and R has gaps, egress rate checked),
+       ``scheduler_pipeline``
    * - 2
      - At 3 banks under the old write timing, the write that met beat b's read
        was beat b + 3, in the same bank, and each beat took 8 cycles.
