@@ -61,8 +61,20 @@ export POST_RESIZE_TCL        = $(FLOW_DIR)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/place_report.tcl
 
 # Clock tree
-# The tree step's own repair is skipped: cts_repair.tcl repairs after reading the SDC again.
+# cts_prepare.tcl takes the SRAM clock pins off and gives each column beside the macro row a
+# clock buffer of its own. Small clusters and level balancing keep the leaves alike. The tree
+# step's own repair is skipped: cts_post.tcl joins the SRAMs, balances the tree and repairs
+# after reading the SDC again.
 export CTS_BUF_LIST           = $(shell cat $(FLOW_TECH_DIR)/clock_buffers.txt)
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -balance_levels \
+                                -sink_clustering_size 12 -sink_clustering_max_diameter 25 -buf_list {$(CTS_BUF_LIST)}
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
-export HOLD_SLACK_MARGIN      = 20
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
+export HOLD_SLACK_MARGIN      = 5
+
+# Global route
+# The stock repair at this stage would use every buffer for hold. grt_post.tcl repairs inside
+# an incremental route with the hold buffers only, then reports.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/grt_post.tcl

@@ -4,15 +4,27 @@
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
+foreach clock {core_clk hclk} {
+  foreach corner {slow fast} {
+    puts [format "cts: %s mean arrival at %s %.1f ps" $clock $corner [mean_clock_arrival $clock $corner]]
+  }
+}
+
+# Allow SLVT again for setup repair, which cts_prepare.tcl barred from the tree
+unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+set_dont_use $::env(DONT_USE_CELLS)
 
 # Repair setup to the clock-tree stage's 80 ps target, with 10 ps for legalization
 repair_timing -setup -setup_margin 90 -repair_tns 100 -verbose
 
-# Repair hold with LVT buffers only
-set slvt_buffers [get_lib_cells -quiet */BUF*_ASAP7_75t_SL]
-set_dont_use $slvt_buffers
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-unset_dont_use $slvt_buffers
+# Repair hold at the fast corner
+source [file join [file dirname [info script]] hold_repair.tcl]
 
-detailed_placement
+# Legalize the tree's delay buffers and the repair's cells. The default reach of 27 um left
+# write registers unplaced in the channel of bank 1 once its hold buffers had filled it.
+detailed_placement -max_displacement {50 40}
 estimate_parasitics -placement
+
+# Report the stage's figures
+source [file join [file dirname [info script]] stage_report.tcl]
+report_stage 4_cts

@@ -1,4 +1,4 @@
-# Physical flow through placement
+# Physical flow
 
 FLOW_ROOT        := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 FLOW_DIR         := $(FLOW_ROOT)/flow
@@ -22,7 +22,7 @@ FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   FLOW_VERILOG_FILES="$(FLOW_VERILOG_FILES)" \
   FLOW_SRAM_LIB=$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
 
-.PHONY: flow-tech synth floorplan place flow-bumps flow-orfs
+.PHONY: flow-tech synth floorplan place cts route final views flow-bumps flow-orfs
 
 # Choose the cells from the installed kit
 $(FLOW_TECH_DIR)/dont_use.txt: $(FLOW_DIR)/tech_setup.tcl
@@ -61,6 +61,58 @@ $(FLOW_RESULTS)/2_floorplan.odb: | flow-tech $(FLOW_RESULTS)/1_synth.odb
 place: flow-tech | $(FLOW_RESULTS)/2_floorplan.odb
 	$(FLOW_ORFS) clean_place
 	$(FLOW_ORFS) DONT_USE_CELLS="$(shell cat $(FLOW_TECH_DIR)/dont_use.txt)" do-place
+
+# Build the clock tree from the saved placement
+cts: flow-tech | $(FLOW_RESULTS)/3_place.odb
+	$(FLOW_ORFS) clean_cts
+	$(FLOW_ORFS) DONT_USE_CELLS="$(shell cat $(FLOW_TECH_DIR)/dont_use.txt)" do-cts
+
+$(FLOW_RESULTS)/4_cts.odb: | flow-tech $(FLOW_RESULTS)/3_place.odb
+	$(FLOW_ORFS) clean_cts
+	$(FLOW_ORFS) DONT_USE_CELLS="$(shell cat $(FLOW_TECH_DIR)/dont_use.txt)" do-cts
+
+# Route globally, then in detail only without overflow, from the saved clock tree
+define FLOW_ROUTE_RECIPE
+	$(FLOW_ORFS) clean_route
+	$(FLOW_ORFS) DONT_USE_CELLS="$(shell cat $(FLOW_TECH_DIR)/dont_use.txt)" do-5_1_grt
+	QT_QPA_PLATFORM=offscreen $(FLOW_ORFS) OR_ARGS=-gui RUN_SCRIPT=$(FLOW_DIR)/grt_map.tcl RUN_LOG_NAME_STEM=5_grt_map run
+	$(FLOW_ORFS) DONT_USE_CELLS="$(shell cat $(FLOW_TECH_DIR)/dont_use.txt)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+endef
+
+route: flow-tech | $(FLOW_RESULTS)/4_cts.odb
+	$(FLOW_ROUTE_RECIPE)
+
+$(FLOW_RESULTS)/5_route.odb: | flow-tech $(FLOW_RESULTS)/4_cts.odb
+	$(FLOW_ROUTE_RECIPE)
+
+# Fill, extract, report and stream the GDS from the saved route
+define FLOW_FINAL_RECIPE
+	$(FLOW_ORFS) clean_finish
+	$(FLOW_ORFS) DONT_USE_CELLS="$(shell cat $(FLOW_TECH_DIR)/dont_use.txt)" do-finish
+	$(FLOW_ORFS) do-gds
+endef
+
+final: flow-tech | $(FLOW_RESULTS)/5_route.odb
+	$(FLOW_FINAL_RECIPE)
+
+$(FLOW_RESULTS)/6_final.odb: | flow-tech $(FLOW_RESULTS)/5_route.odb
+	$(FLOW_FINAL_RECIPE)
+
+# Write the hand-off views, each timing view in a session with its corner alone
+FLOW_VIEWS ?= $(FLOW_ROOT)/build/views
+
+views: | $(FLOW_RESULTS)/6_final.odb
+	mkdir -p $(FLOW_VIEWS)
+	grep -v '^set_driving_cell' $(FLOW_SDC) > $(FLOW_VIEWS)/kv_page_gather_views.sdc
+	@! grep -q 'set_driving_cell' $(FLOW_VIEWS)/kv_page_gather_views.sdc || \
+	  { echo "views: set_driving_cell is still in the views' SDC"; exit 1; }
+	for corner in slow fast; do \
+	  FLOW_HOME=$(FLOW_HOME) FLOW_VIEWS=$(FLOW_VIEWS) FLOW_VIEW_CORNER=$$corner $(FLOW_OPENROAD) $(FLOW_DIR)/views.tcl || exit 1; \
+	done
+	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_VIEWS)/kv_page_gather.gds
+	cp $(FLOW_RESULTS)/6_final.v $(FLOW_VIEWS)/kv_page_gather.v
+	cp $(FLOW_RESULTS)/6_final.spef $(FLOW_VIEWS)/kv_page_gather.spef
+	cp $(FLOW_SDC) $(FLOW_VIEWS)/kv_page_gather.sdc
 
 # Write the bump feed points from the saved floorplan
 flow-bumps: | $(FLOW_RESULTS)/2_floorplan.odb

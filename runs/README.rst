@@ -56,5 +56,26 @@ decided.
      - 20,753 with macros, 50.3%
      - `placement.rst`_
 
+   * - trial-grt
+     - global route of place-2, trial only
+     - -
+     - -
+     - -
+     - 0 on every layer
+     - -
+     - -
+     - `trial/README.rst`_
+   * - cts-2
+     - clock tree on place-2, own tree hooks
+     - -26.0 (flow view, scan_enable free)
+     - -2,260.9
+     - +4.5 fast, +8.7 slow
+     - -
+     - -
+     - 21,354 with macros, 52%
+     - `clock-tree.rst`_
+
 .. _trial-synthesis.rst: trial-synthesis.rst
+.. _clock-tree.rst: clock-tree.rst
+.. _trial/README.rst: trial/README.rst
 .. _placement.rst: placement.rst

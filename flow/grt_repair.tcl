@@ -1,0 +1,19 @@
+# Timing repair on global-route parasitics
+
+# Repair inside an incremental global route, so that only the nets that change are routed again
+set report_dir $::env(REPORTS_DIR)
+estimate_parasitics -global_routing
+global_route -start_incremental
+
+# Repair slew and capacitance, then setup to the global-route stage's 40 ps target with 10 ps to spare
+repair_design -verbose
+repair_timing -setup -setup_margin 50 -repair_tns 100 -verbose
+
+# Repair hold at the fast corner
+source [file join [file dirname [info script]] hold_repair.tcl]
+
+# Legalize the new cells and route what changed
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/congestion_post_repair.rpt
+estimate_parasitics -global_routing
+write_guides $::env(RESULTS_DIR)/route.guide
