@@ -1,0 +1,73 @@
+# KV-page broadcast gather
+
+`kv_page_gather` fetches pages of FP8 keys or values from one HBM3E pseudo-channel over AXI4, lands them at one 256-bit beat per cycle in four single-ported staging banks (eight 256x128 SRAMs), and streams each page to every query tile that needs it over eight credit-based egress ports. A tile can read a page while it is still arriving, because every beat has its own ready bit, and one bank read serves every port waiting on that beat. The block runs at 1.0 GHz at the slow corner (0.63 V, 100 C) on ASAP7, with AHB-Lite registers on a 400 MHz fabric clock. It also carries the softmax block's 576-bit score bus across from west to east through three flop stages.
+
+![Placed layout](runs/trial/placed.png)
+
+The picture is the placed design of run place-2: the eight SRAMs along the north edge, the scheduler and tracker in and below the centre gap, and the egress port registers along the south edge (see `runs/trial/README.rst`).
+
+## Status
+
+The design is **not signed off**, and no full `signoff` run has been made. RTL, testbench, reference and protocol models, constraints and the flow through placement are in place, and CI passes. The clock tree runs with the project's hooks (run cts-2). Global and detailed routing, GDS, the hand-off views and a full `signoff` run are the next work. Every open item is listed in `signoff/pending`. The figures below are from commit 0b2b4e0 and earlier runs of the same RTL.
+
+| Target (specification) | Measured | Run |
+|---|---|---|
+| Setup WNS after placement at least +120 ps | +124.7 ps | place-2 |
+| Setup WNS after CTS at least +80 ps | -26.0 ps in the flow's view with scan_enable free; func not yet timed | cts-2 |
+| Hold after CTS, both corners | +4.5 ps fast, +8.7 ps slow | cts-2 |
+| Setup WNS after global route at least +40 ps | not reached | |
+| Global route overflow | 0 on every layer, busiest band column 90% | trial-grt on place-2 |
+| Setup and hold at sign-off, SS with OCV, hold also at FF | not run | |
+| Ingress rate at least 0.99 beats a cycle | 1.00 | bench, test=workload |
+| Egress rate at least 0.99 beats a cycle | 1.00 | bench, test=workload |
+| Latency at most 7 cycles | 7 | bench, test=latency |
+| Starting utilization 46%, 2:1 outline | 46.3%, 293.76 x 146.88 um | place-2 |
+| SLVT at most 28% of cells | 1.7% | place-2 |
+| Static IR at most 2.5% per rail | 3.3% VDD, 41% VSS (estimate, weak VSS feed in the centre gap) | trial IR on place-2 |
+| Release loop, ack register to slot-free register in one cycle | one cycle, +180 ps slack | release_loop check on place-1 |
+| RC correlation within 30 ps, wire capacitance within 5% | not run (needs a routed database) | |
+
+## Tools
+
+The project needs the installed `signoff` command, which is its sign-off: only SIGNOFF PASS from `signoff run signoff/kv_page_gather.toml` signs the block off. It also needs OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3, and, outside CI, `rumur` for the protocol models.
+
+## Test command
+
+```
+.ci/run
+```
+
+It runs `make ci`: `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its checks (unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies), `signoff run --early` on the placed database, and the floorplan and scan check. From a clean checkout it took 21 minutes on 8 threads before coverage joined it, and coverage adds about 2.5 minutes, so CI runs over its 20-minute aim.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog of the block, one module per file |
+| `tb/` | self-checking testbench, written from the interface specification |
+| `sim/` | simulation models of the SRAM (overwriting) and the clock gate cell |
+| `model/` | cycle-level Python reference model (`make model-check`) |
+| `murphi/` | protocol models of the slot life cycle and the scheduler pipeline (`make model`) |
+| `constraints/` | SDC for the `func` and `shift` modes |
+| `flow/` | ORFS settings and the project's hooks: technology set-up, floorplan, pins, grid, scan, placement |
+| `scripts/` | CI checks and the project's own sign-off checks |
+| `signoff/` | sign-off configuration, locked limits and the list of open items |
+| `doc/` | specification, interface, design review and integration notes |
+| `runs/` | the table of runs and a record of each run that decided something |
+
+## Building
+
+```
+make synth floorplan place    # the flow through placement, under build/flow
+make ci                       # what CI runs
+make model-check              # the Python reference model's scenarios
+make model                    # the Murphi models (about 17 minutes)
+make own-checks               # the project's own checks on the final database
+```
+
+## Known weaknesses
+
+- Six mutants survive the bench, although the bars are met: the test-mode bypass of the reset synchronizers, the reset of the ingress valid register, the copy-load qualifier in the register block's core side, the release term that waits for a slot's last beat (stuck at 1, so a slot whose consumers ack early could free before its burst ends), a wrong-size AHB access at a word address, and one clock-gate enable term in the tracker. Each needs a better test, the release term first.
+- The locked limits give `hresetn` no port budget, although the interface releases it synchronously to `hclk` within the AHB-Lite budget. `signoff/kv_page_gather.toml` adds the 1.0 ns entry, and `signoff/pending` lists the point.
+- The specification's figures that rest on the SRAM views (the 218 ps read, the 50 ps hold, 4 mW a macro) are estimates, because the macros have typical-only timing and no characterized power.
+- The RTL is not frozen, and the outline follows the synthesized netlist until it is.
