@@ -96,7 +96,7 @@ regions += [("centre gap", gap[0], row_y0, gap[1], core_y1), ("east column", eas
 centre_x = core_x0 + (numpy.arange(columns) + 0.5) * bin_um
 centre_y = core_y0 + (numpy.arange(rows) + 0.5) * bin_um
 report = [f"# Written by {generator}: cell area over row area in {bin_um:g} um bins of 3_place.odb",
-          f"# {cells} cells (every instance but macros and fill, taps included)", "",
+          f"# {cells} cells (every instance but macros and fill, taps and row-end cells included)", "",
           f"{'region':<14}{'x from':>8}{'x to':>8}{'y from':>8}{'y to':>8}{'cells um2':>11}{'rows um2':>10}"
           f"{'mean':>7}{'peak':>7}  peak bin centre"]
 for name, x0, y0, x1, y1 in regions:

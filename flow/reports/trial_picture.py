@@ -16,6 +16,7 @@ config = options.lefdef_config
 config.lef_files = [f"{platform}/lef/{name}" for name in (
     "asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef",
     "fakeram_256x128.lef")]
+# Take every cell's outline from its LEF, because the LEFs name FOREIGN layouts that are not loaded
 config.macro_resolution_mode = 1
 config.instance_property_name = 1
 config.produce_cell_outlines = True

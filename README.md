@@ -23,7 +23,7 @@ The design is **not signed off**, and no full `signoff` run has been made. RTL, 
 | Latency at most 7 cycles | 7 | bench, test=latency |
 | Starting utilization 46%, 2:1 outline | 46.3%, 293.76 x 146.88 um | place-2 |
 | SLVT at most 28% of cells | 1.7% | place-2 |
-| Static IR at most 2.5% per rail | 3.3% VDD, 41% VSS (estimate, weak VSS feed in the centre gap) | trial IR on place-2 |
+| Static IR at most 2.5% per rail | 3.3% VDD, 41% VSS on the placed grid; 1.96% and 1.57% on a trial grid with unsnapped M7 and 0.216 um M5 straps, not yet in the flow (estimates) | trial IR on place-2 |
 | Release loop, ack register to slot-free register in one cycle | one cycle, +180 ps slack | release_loop check on place-1 |
 | RC correlation within 30 ps, wire capacitance within 5% | not run (needs a routed database) | |
 
