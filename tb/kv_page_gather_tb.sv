@@ -1829,6 +1829,7 @@ module kv_page_gather_tb;
         high = count_upto(ev_error, x_t_done[id]);
       end
     endcase
+    if (trace_acks) $display("TRACEREAD %0.1f %0d low %0d high %0d", x_t_addr[id], x_rdata[id], low, high);
     if (int'(x_rdata[id]) < low || int'(x_rdata[id]) > high)
       fail($sformatf("%s reads %0d during traffic, expected %0d to %0d", what, x_rdata[id], low, high));
   endtask
@@ -2199,7 +2200,7 @@ module kv_page_gather_tb;
     check_counters("after back-pressure");
   endtask
 
-  // Drifted ports join again; a stored page streams while the next burst waits
+  // Full rate after drifted ports resume; a stored page streams while the next burst waits
   task automatic test_drift();
     longint first_edge;
     longint stall_end;
@@ -2226,25 +2227,14 @@ module kv_page_gather_tb;
       drain_mode[p] = DRAIN_AFTER;
     end
     stall_end = first_edge + 64 * (PORTS - 1);
-
-    // Measure from a fixed settling time after the stall. Ports need not all join again: at 4
-    // banks up to three distinct beats fit beside the write, and each port still gets one beat
-    // a cycle.
-    while (core_cycle < stall_end + DRIFT_SETTLE) core_wait(1);
-    meas_reset(core_cycle + 1);
-    for (int t = 0; t < 30; t++) begin
-      string line;
-      line = $sformatf("TRACE %0d:", core_cycle);
-      for (int p = 0; p < PORTS; p++) line = {line, $sformatf(" %0d/%0d", port_cur[p], port_cur[p] >= 0 ? p_delivered[port_cur[p]][p] : -1)};
-      $display("%s in=%0d", line, mem_cur);
-      core_wait(300);
-    end
+    while (core_cycle < stall_end) core_wait(1);
+    meas_reset(stall_end + 1);
     wait_quiet(20000, "after the drift");
     ingress = ingress_rate();
     egress = egress_rate();
     $display("FIGURE drift_ingress_beats_per_cycle %0.4f", ingress);
     $display("FIGURE drift_egress_beats_per_cycle %0.4f", egress);
-    if (in_beats < 1024) fail($sformatf("only %0d beats arrived after the settling time, too few to measure", in_beats));
+    if (in_beats < 4096) fail($sformatf("bench: only %0d beats arrived after the stall, too few to measure", in_beats));
     if (ingress < 0.99) fail($sformatf("ingress rate %0.4f after the drift, below 0.99", ingress));
     if (egress < 0.99) fail($sformatf("egress rate %0.4f after the drift, below 0.99", egress));
     check_counters("after the drift");
@@ -2329,6 +2319,13 @@ module kv_page_gather_tb;
     ack_hold[1] = 0;
     wait_quiet(3000, "after out-of-order acks");
     check_ack_errors("after out-of-order acks");
+
+    $display("acks: eight ignored acks in one cycle");
+    bad_burst = 1;
+    core_wait(20);
+    check_ack_errors("after eight ignored acks in one cycle");
+    core_wait(200);
+    check_ack_errors("200 cycles after eight ignored acks in one cycle");
 
     $display("acks: acks of slots that the port does not hold");
     bad_kind[2] = BAD_UNHELD;
@@ -2429,10 +2426,13 @@ module kv_page_gather_tb;
       end
       wait_quiet(60000, "with every kind of ack");
     join
+
+    // Stop wrong acks before the counters are read exactly
     for (int p = 0; p < PORTS; p++) begin
       bad_pct[p] = 0;
       repeat_pct[p] = 0;
     end
+    core_wait(20);
     $display("acks: eight ignored acks in one cycle");
     bad_burst = 1;
     core_wait(1);
@@ -2440,8 +2440,19 @@ module kv_page_gather_tb;
     core_wait(20);
     check_counters("after every kind of ack");
     $display("acks: 40 more pages reuse the freed slots");
+    for (int p = 0; p < PORTS; p++) begin
+      bad_pct[p] = 2;
+      repeat_pct[p] = 20;
+    end
     send_pages(40);
     wait_quiet(20000, "after the acks");
+
+    // Stop wrong acks before the counters are read exactly
+    for (int p = 0; p < PORTS; p++) begin
+      bad_pct[p] = 0;
+      repeat_pct[p] = 0;
+    end
+    core_wait(20);
     check_counters("after the second round of acks");
   endtask
 
