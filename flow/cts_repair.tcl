@@ -14,8 +14,13 @@ foreach clock {core_clk hclk} {
 unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Repair setup to the clock-tree stage's 80 ps target, with 10 ps for legalization
+# Repair setup to the clock-tree stage's 80 ps target, with 10 ps for legalization.
+# Hold scan_enable at 0 for it, as the functional mode is signed off. Shift runs at 100 MHz, so
+# its setup never binds, and its paths into the hclk flops lose the whole tree latency against
+# the 1000 ps crossing bound. Hold below is repaired with scan_enable free.
+set_case_analysis 0 [get_ports scan_enable]
 repair_timing -setup -setup_margin 90 -repair_tns 100 -verbose
+unset_case_analysis [get_ports scan_enable]
 
 # Repair hold at the fast corner
 source [file join [file dirname [info script]] hold_repair.tcl]

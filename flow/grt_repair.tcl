@@ -5,9 +5,12 @@ set report_dir $::env(REPORTS_DIR)
 estimate_parasitics -global_routing
 global_route -start_incremental
 
-# Repair slew and capacitance, then setup to the global-route stage's 40 ps target with 10 ps to spare
+# Repair slew and capacitance, then setup to the global-route stage's 40 ps target with 10 ps
+# to spare, with scan_enable held at 0 as in cts_repair.tcl
 repair_design -verbose
+set_case_analysis 0 [get_ports scan_enable]
 repair_timing -setup -setup_margin 50 -repair_tns 100 -verbose
+unset_case_analysis [get_ports scan_enable]
 
 # Repair hold at the fast corner
 source [file join [file dirname [info script]] hold_repair.tcl]

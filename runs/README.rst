@@ -74,6 +74,15 @@ decided.
      - -
      - 21,354 with macros, 52%
      - `clock-tree.rst`_
+   * - cts-4
+     - clock tree on place-2, setup repaired with scan_enable at 0
+     - +88.7 (func)
+     - -
+     - +4.5 fast, +9.7 slow
+     - 768 after hold repair (global route of cts-2, stopped)
+     - -
+     - 83,149 cells, 53.4%
+     - `clock-tree.rst`_
 
 .. _trial-synthesis.rst: trial-synthesis.rst
 .. _clock-tree.rst: clock-tree.rst

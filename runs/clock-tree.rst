@@ -38,3 +38,52 @@ repair the real func paths to +80 ps.
 
 Global route of this database was running when the record was written, in
 its extra iterations to remove overflow, and no figure of it is taken here.
+
+cts-4 and the global route after hold repair
+--------------------------------------------
+
+Setup repair after the tree now holds ``scan_enable`` at 0, as the func mode
+is signed off, and leaves it free for hold repair. SLVT cells are barred
+while the tree is built, because the tree builder had chosen an SLVT inverter
+as a dummy load. On the place-2 database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Func setup WNS, slow (ps)
+     - Hold WNS, fast / slow (ps)
+     - Cells, utilization
+   * - cts-2
+     - 4_cts
+     - +74.2
+     - +4.5 / +9.7
+     - about 81,600
+   * - cts-3 (inputs clocked 15 ps early, reverted)
+     - 4_cts
+     - +67.9
+     - +2.8 / +10.3
+     - 83,587, 53.5%
+   * - cts-4
+     - 4_cts
+     - +88.7
+     - +4.5 / +9.7
+     - 83,149, 53.4%
+
+cts-4 meets the specification's +80 ps after the tree, with 11,193 hold
+buffers from the hold list. The global route of place-2 had no overflow only
+before those buffers. After hold repair it overflows::
+
+   cts-2: 768 overflow, on M2, M4 and M6 (about 537 in the west column's score strip, 226 around bank 1)
+   cts-3: 1,321 overflow
+
+A global route of cts-2 was stopped after 67 minutes in its third round of
+extra iterations. The score strip is 95% full, because the score placement
+packs stages 1 and 2 into 8.6 um of the 24 um west column, and each
+``score_in`` and ``m_axi_rdata`` bit carries about five hold buffers. Lower
+per-layer adjustments still left 917 overflow, and padding the hold buffers
+gave 14,535. The next changes are a wider score strip and a shorter tree
+insertion delay (a root buffer beside the ``core_clk`` pin, and fewer delay
+buffers on the clock-gate branches), which cuts the hold buffers that 5% OCV
+on about 490 ps of latency calls for.

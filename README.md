@@ -8,15 +8,15 @@ The picture is the placed design of run place-2: the eight SRAMs along the north
 
 ## Status
 
-The design is **not signed off**, and no full `signoff` run has been made. RTL, testbench, reference and protocol models, constraints and the flow through placement are in place, and CI passes. The clock tree runs with the project's hooks (run cts-2). Global and detailed routing, GDS, the hand-off views and a full `signoff` run are the next work. Every open item is listed in `signoff/pending`. The figures below are from commit 0b2b4e0 and earlier runs of the same RTL.
+The design is **not signed off**, and no full `signoff` run has been made. RTL, testbench, reference and protocol models, constraints and the flow through placement are in place, and CI passes. The clock tree meets its margin with the project's hooks (run cts-4), but the global route overflows once hold buffers are in. Global and detailed routing, GDS, the hand-off views and a full `signoff` run are the next work. Every open item is listed in `signoff/pending`. The figures below are from the runs listed in `runs/README.rst` of the same RTL.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
 | Setup WNS after placement at least +120 ps | +124.7 ps | place-2 |
-| Setup WNS after CTS at least +80 ps | -26.0 ps in the flow's view with scan_enable free; func not yet timed | cts-2 |
-| Hold after CTS, both corners | +4.5 ps fast, +8.7 ps slow | cts-2 |
+| Setup WNS after CTS at least +80 ps | +88.7 ps (func) | cts-4 |
+| Hold after CTS, both corners | +4.5 ps fast, +9.7 ps slow | cts-4 |
 | Setup WNS after global route at least +40 ps | not reached | |
-| Global route overflow | 0 on every layer, busiest band column 90% | trial-grt on place-2 |
+| Global route overflow | 0 before hold repair (trial-grt on place-2); 768 after it, on M2, M4 and M6 | cts-2 |
 | Setup and hold at sign-off, SS with OCV, hold also at FF | not run | |
 | Ingress rate at least 0.99 beats a cycle | 1.00 | bench, test=workload |
 | Egress rate at least 0.99 beats a cycle | 1.00 | bench, test=workload |
