@@ -50,7 +50,7 @@ export POST_PDN_TCL        = $(FLOW_DIR)/pdn_check.tcl
 export FASTROUTE_TCL       = $(FLOW_DIR)/fastroute.tcl
 
 # Placement
-export PLACE_DENSITY          = 0.62
+export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_IO_PLACEMENT_TCL   = $(FLOW_DIR)/pins.tcl

@@ -38,8 +38,11 @@ set m8_offset [expr {fmod(6.0 - $core_y0 + 10 * $top_pitch, $top_pitch)}]
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.04 -pitch 4.32 -offset 0.48 -snap_to_grid
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 3.776 -pitch 8.64 -offset 1.56 -snap_to_grid
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 1.944 -pitch 4.32 -offset 0.48 -snap_to_grid
+
+# Place M7 without snapping. Snapped, its pitch became 8.704 um, the straps drifted onto the VSS
+# M5 straps and pdngen dropped the VSS stacks over the middle of the macro row.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 3.776 -pitch 8.64 -offset 1.56
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch $top_pitch -offset $m8_offset -snap_to_grid
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch $top_pitch -offset $m9_offset -snap_to_grid
 

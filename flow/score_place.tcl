@@ -1,7 +1,9 @@
 # Score feedthrough registers
 
 # Put each bit's registers in the row of its pins: stages 1 and 2 in the west column beside
-# score_in, stage 3 in the east column beside score_out. Global placement spreads them along
+# score_in, stage 3 in the east column beside score_out. In the west column every group has a
+# free group's width beside it, because each input takes about five hold buffers after the
+# tree. Packed side by side, the strip reached 95% density and the global route overflowed. Global placement spreads them along
 # the bus into the crossbar band. The buffers and inverters that lead into and out of each
 # register go with it, so that only the stage 2 to stage 3 wire crosses the block. Detailed
 # placement legalizes these positions.
@@ -103,7 +105,7 @@ foreach inst [$block getInsts] {
   if {$stage == 3} {
     set x [expr {$core_x1 - 1.08 - $group_width * (1 + $bit % 2)}]
   } else {
-    set x [expr {$core_x0 + 1.08 + $group_width * (2 * ($bit % 2) + $stage - 1)}]
+    set x [expr {$core_x0 + 1.08 + $group_width * (1 + 2 * (2 * ($stage - 1) + $bit % 2))}]
   }
   place_group $group $x $y
   dict incr moved $stage

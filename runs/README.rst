@@ -74,6 +74,15 @@ decided.
      - -
      - 21,354 with macros, 52%
      - `clock-tree.rst`_
+   * - place-3
+     - placement, wider score strip, density 0.55, corrected grid
+     - +126.6 (func)
+     - 0
+     - -
+     - -
+     - -
+     - 20,717 with macros, 50.2%
+     - `placement.rst`_
    * - cts-4
      - clock tree on place-2, setup repaired with scan_enable at 0
      - +88.7 (func)

@@ -55,3 +55,45 @@ stitched into 15 core_clk chains of 665 or 666 and one hclk chain of 184.
 Against place-1, the worst slack fell by 2 ps and the placed area rose by
 833 um2, most of it the wider scan flops. The floorplan, flow and early sign-off checks all pass on this
 database.
+
+place-3: a wider score strip, a lower density and the corrected grid
+--------------------------------------------------------------------
+
+The global route of cts-2 overflowed after hold repair, most of it in the
+score strip of the west column (see ``clock-tree.rst``). Three changes went
+into this run, all from the floorplan stage on:
+
+* The score registers of stages 1 and 2 are placed with a free group's width
+  (2.16 um) beside each group, so the strip spans 3.2 to 18.4 um of the
+  24 um column in place of 1.1 to 9.7 um. Every score input takes about five
+  hold buffers after the tree, and they are placed between the pin and the
+  first stage.
+* ``PLACE_DENSITY`` is 0.55 in place of 0.62. The cells fill only about 30%
+  of the free row area, so a lower target spreads the densest regions (the
+  bank 1 channel and the band below it) without lengthening the long paths
+  much.
+* The power grid takes the changes found on the trial grid: M7 straps without
+  ``-snap_to_grid`` and M5 straps 0.216 um wide.
+
+::
+
+   score: 576 stage 1 registers placed beside their pins, with 918 buffers and inverters
+   place: slow corner setup WNS 115.5 ps, TNS 0.0 ps
+   place: utilization 50.2% (20716.8 of 41262.6 um2), 69680 cells, 2.0% SLVT
+
+The flow's own report leaves ``scan_enable`` free, and its worst endpoints
+are now the scan enable pins of the score registers (``u_score.stage_1_q[120]/SE``
+at +115.5 ps), whose 1 GHz setup figure belongs to no mode. In the func mode,
+with ``scan_enable`` at 0 as sign-off holds it, the stage margin check gives::
+
+   stage_margins: place    3_place.odb     +126.6    +307.5    +126.6    +120  met
+
+The stage margin check now times the func mode as sign-off defines it, in
+place of the flow's view. On the placed grid, with the bump sources and
+4 mW a macro, the IR estimate (``trial_ir.py`` on ``3_place.odb``, written to
+``trial/ir_place3.txt``) gives::
+
+   VDD: worst 10.40 mV = 1.49% of 0.7 V against 2.5% (17.5 mV) (estimate)
+   VSS: worst 10.90 mV = 1.56% of 0.7 V against 2.5% (17.5 mV) (estimate)
+
+The grid has not been through DRC yet.

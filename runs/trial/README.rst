@@ -29,6 +29,9 @@ Run each command from the repository root.
    * - ``ir_m7_exact.txt``, ``ir_m7_exact_m5_0216.txt``, ``ir_vdd_m7_exact_m5_0216.png``, ``ir_vss_m7_exact_m5_0216.png``
      - the same on a grid rebuilt with the changes proposed below
      - ``flow/reports/trial_regrid.tcl``, then ``trial_ir.py DATABASE NAME``
+   * - ``ir_place3.txt``, ``ir_vdd_place3.png``, ``ir_vss_place3.png``
+     - the same on the flow's own grid and placement of run place-3
+     - ``trial_ir.py build/flow/results/asap7/kv_page_gather/base/3_place.odb place3``
    * - ``placed.png``
      - the placed design: macros dark grey, cells by unit, pins black
      - ``openroad -python -exit flow/reports/trial_units.py``, then

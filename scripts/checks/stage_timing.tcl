@@ -18,9 +18,11 @@ read_layer_rc
 
 # Estimate the wires as the flow does at this stage
 # After the tree, the constraints are read again so that port budgets count from the mean clock
-# arrival with the estimated wires in place.
+# arrival with the estimated wires in place. The margins are those of the func mode, which holds
+# scan_enable at 0 as sign-off does. The flow leaves scan_enable free only to repair hold on the
+# shift paths, whose 1 GHz setup figures belong to no mode.
 set tree_built [expr {$stage ne "place"}]
-read_constraints func $tree_built 1
+read_constraints func $tree_built
 if {$stage eq "grt"} {
   progress "estimating parasitics from the global routes"
   estimate_parasitics -global_routing
@@ -29,7 +31,7 @@ if {$stage eq "grt"} {
   estimate_parasitics -placement
 }
 if {$tree_built} {
-  read_constraints func $tree_built 1
+  read_constraints func $tree_built
 }
 
 # Report the worst setup paths and slack at each corner
