@@ -54,7 +54,9 @@ table. A row whose run has not been made says so.
        pointer of its own. Only an ack of the oldest unacknowledged slot is
        accepted, and it ends that slot's delivery. Other acks are ignored and
        counted.
-     - acks (normal, early, out of order, repeated, unheld), ``slot_messages``
+     - acks (normal, early, out of order, repeated, unheld, and a round in
+       which every slot is acked by every consumer before its last beat and
+       must not be reused until that beat is written), ``slot_messages``
    * - 4
      - The kit's SRAM simulation model ORs a write into the old word. After
        slot 0 is reused, page 16's beat 0 reads back as page 0 OR page 16.

@@ -38,6 +38,7 @@ module kv_page_gather_tb;
   localparam real HRESET_NS = 20.0;
   localparam real HCLK_PERIOD = 2.5;
   localparam int RREADY_BOUND = 4;
+  localparam int RREADY_TEST_BOUND = 1;
   localparam int DESC_READY_BOUND = 5;
 
   // Bench limits
@@ -45,6 +46,7 @@ module kv_page_gather_tb;
   localparam int MAX_VERSIONS = 128;
   localparam int MAX_AHB = 2048;
   localparam int MAX_MISMATCHES = 8;
+  localparam int EARLY_ROUND_PAGES = 2 * SLOTS + 4;
   localparam real NEVER = 1.0e30;
 
   // Codes of the models
@@ -65,7 +67,6 @@ module kv_page_gather_tb;
   localparam int BAD_ANY = 0;
   localparam int BAD_ORDER = 1;
   localparam int BAD_UNHELD = 2;
-  localparam int DRIFT_SETTLE = 4000;
 
   localparam int ACK_NONE = 0;
   localparam int ACK_ACCEPT = 1;
@@ -308,6 +309,7 @@ module kv_page_gather_tb;
   int core_low_edges;
   bit core_live;
   bit core_ignore;
+  int rready_bound;
   int epoch;
   real core_rise_time;
   real hreset_fall_time;
@@ -1348,8 +1350,8 @@ module kv_page_gather_tb;
     if (!core_live) return;
 
     // Bounds after each reset
-    if (now_core > core_rise_time + RREADY_BOUND * core_period && s_rready !== 1'b1)
-      fail("m_axi_rready is low with the core out of reset");
+    if (now_core > core_rise_time + rready_bound * core_period && s_rready !== 1'b1)
+      fail($sformatf("m_axi_rready is low more than %0d cycles after core_rst_n rose", rready_bound));
     if (now_core > hreset_fall_time + DESC_READY_BOUND * core_period &&
         (hreset_rise_time < hreset_fall_time || now_core <= hreset_rise_time) && s_desc_ready !== 1'b0)
       fail($sformatf("desc_ready is high more than %0d cycles after hresetn fell", DESC_READY_BOUND));
@@ -2290,6 +2292,7 @@ module kv_page_gather_tb;
     int pages [3];
     int waited;
     int special;
+    int first;
     logic [31:0] busy;
     bit error;
     tiles_plain();
@@ -2378,7 +2381,56 @@ module kv_page_gather_tb;
     queue_page(new_page(1, KIND_RANDOM));
     wait_quiet(3000, "after the paused page");
     check_ack_errors("after the paused page");
+
+    // Keep descriptors waiting behind full slots, where a slot freed early goes to the next one
+    $display("acks: %0d pages, each acked by every consumer after beat 2, so that every slot waits for its last beat",
+             EARLY_ROUND_PAGES);
+    first = n_desc;
+    for (int i = 0; i < EARLY_ROUND_PAGES; i++) begin
+      int j;
+      j = new_page(1, KIND_RANDOM);
+      force_early[j] = 2;
+      queue_page(j);
+    end
+    wait_quiet(10000, "after the pages acked early");
+    check_early_release(first, n_desc);
+    check_ack_errors("after the pages acked early");
   endtask
+
+  // A slot acked early by every consumer goes to the next page only after its own last beat
+  function automatic void check_early_release(int first, int last);
+    int previous [SLOTS];
+    bit reused [SLOTS];
+    int count;
+    for (int s = 0; s < SLOTS; s++) begin
+      previous[s] = -1;
+      reused[s] = 0;
+    end
+    for (int j = first; j < last; j++) begin
+      int s;
+      int k;
+      s = p_slot[j];
+      if (s < 0 || s >= SLOTS) begin
+        fail($sformatf("bench: page %0d of the early-ack round shows no slot", j));
+        continue;
+      end
+      for (int p = 0; p < PORTS; p++)
+        if (p_member[j][p] && (!p_acked[j][p] || p_ack_edge[j][p] >= p_r_edge[j][BEATS-1]))
+          fail($sformatf("bench: port %0d did not ack page %0d before its last beat", p, j));
+      k = previous[s];
+      if (k >= 0) begin
+        if (p_ar_edge[j] <= p_r_edge[k][BEATS-1])
+          fail($sformatf("page %0d took slot %0d with its read at edge %0d, but page %0d, acked early by every consumer, wrote its last beat at edge %0d",
+                         j, s, p_ar_edge[j], k, p_r_edge[k][BEATS-1]));
+        reused[s] = 1;
+      end
+      previous[s] = j;
+    end
+    count = 0;
+    for (int s = 0; s < SLOTS; s++) count += reused[s];
+    if (count != SLOTS) fail($sformatf("bench: only %0d of %0d slots were reused in the early-ack round", count, SLOTS));
+    else $display("acks: all %0d slots waited for their last beat after early acks", SLOTS);
+  endfunction
 
   // Normal, early, out-of-order, repeated and unheld acks
   task automatic test_acks();
@@ -2853,12 +2905,16 @@ module kv_page_gather_tb;
     case (kind)
       0: first = ahb_push(REG_ID, 0, '0, 3'd2, 1, 2'b10);
       1: first = ahb_push(REG_GROUP_CFG + 12'(4 * 4), 1, random_cfg(), 3'd2, 1, 2'b10);
-      default: first = ahb_push(REG_DESC_ACCEPTED, 0, '0, 3'd2, 1, 2'b10);
+      2: first = ahb_push(REG_DESC_ACCEPTED, 0, '0, 3'd2, 1, 2'b10);
+      default: first = ahb_push(REG_GROUP_CFG + 12'(4 * 4), 1, random_cfg(), (seed % 2 == 1) ? 3'd1 : 3'd3, 1, 2'b10);
     endcase
     wait_hreset_done();
     ahb_wait(first);
     if (!x_first[first]) fail("bench: the first transfer after hresetn was not at the first edge");
-    if (x_resp[first]) fail($sformatf("transfer at the first edge after hresetn (kind %0d) ended with ERROR", kind));
+    if (kind == 3) begin
+      if (!x_resp[first])
+        fail($sformatf("write of GROUP_CFG[4] with hsize %0d at the first edge after hresetn did not end with ERROR", x_size[first]));
+    end else if (x_resp[first]) fail($sformatf("transfer at the first edge after hresetn (kind %0d) ended with ERROR", kind));
     else if (kind == 0 && x_rdata[first] !== ID_VALUE)
       fail($sformatf("ID at the first edge after hresetn reads %h", x_rdata[first]));
     else if (kind == 2) begin
@@ -2870,6 +2926,122 @@ module kv_page_gather_tb;
     wait_desc_ready(4000, "after hresetn");
     check_groups("after hresetn");
     set_reset_maps();
+  endtask
+
+  // Core reset with every slot allocated and all its beats written, then slow bursts into the same slots
+  task automatic reset_core_full();
+    int pages [SLOTS];
+    int waited;
+    bit done;
+    $display("resets: core_rst_n with every slot holding a whole page");
+    for (int p = 0; p < PORTS; p++) ack_hold[p] = 1;
+    for (int i = 0; i < SLOTS; i++) begin
+      pages[i] = new_page(4, KIND_RANDOM);
+      queue_page(pages[i]);
+    end
+    waited = 0;
+    done = 0;
+    while (!done && waited < 4000) begin
+      core_wait(1);
+      waited++;
+      done = 1;
+      for (int i = 0; i < SLOTS; i++) if (p_r_count[pages[i]] != BEATS) done = 0;
+    end
+    if (!done) fail("bench: the pages that fill every slot did not arrive");
+    reg_expect(REG_SLOTS_BUSY, {SLOTS{1'b1}}, "SLOTS_BUSY before the core reset");
+
+    desc_hold = 1;
+    core_mid();
+    core_reset_pulse(CORE_RESET_NS, 1);
+    for (int p = 0; p < PORTS; p++) ack_hold[p] = 0;
+    wait_desc_ready(4000, "after core_rst_n with every slot held");
+    reg_expect(REG_SLOTS_BUSY, '0, "SLOTS_BUSY after core_rst_n with every slot held");
+    reload_versions();
+    desc_hold = 0;
+
+    // Bubbles on R let a port run ahead of the writes if any ready bit survived the reset
+    $display("resets: %0d pages with slow bursts into the slots that were held", SLOTS);
+    for (int i = 0; i < SLOTS; i++) begin
+      int j;
+      j = new_page(4, KIND_RANDOM);
+      m_latency[j] = 40;
+      m_bubble[j] = 40;
+      queue_page(j);
+    end
+    wait_quiet(20000, "after core_rst_n with every slot held");
+    check_counters("after core_rst_n with every slot held");
+  endtask
+
+  // A descriptor waiting for desc_ready after hresetn takes the default map, also in the group written last
+  task automatic reset_hclk_waiting();
+    int j;
+    $display("resets: hresetn after a write of GROUP_CFG[7], a group 7 descriptor waiting for desc_ready");
+    wait_quiet(20000, "before hresetn with a descriptor waiting");
+    desc_hold = 1;
+    set_group(7, 8'h5A, 6);
+    j = new_page(7, KIND_RANDOM);
+    queue_page(j);
+    queue_page(new_page(7, KIND_RANDOM));
+    @(hclk_tick);
+    hreset_assert();
+    wait_hreset_done();
+    desc_hold = 0;
+    wait_desc_ready(4000, "after hresetn with a descriptor waiting");
+    wait_quiet(4000, "after hresetn with a descriptor waiting");
+    if (p_member[j] !== 8'hFF)
+      fail($sformatf("group 7 descriptor taken as desc_ready rose after hresetn went to ports %08b, expected the default 11111111",
+                     p_member[j]));
+    check_groups("after hresetn with a descriptor waiting");
+    set_reset_maps();
+  endtask
+
+  // test_mode holds both reset synchronizers open, so each reset pin drives its internal reset directly
+  task automatic reset_test_mode();
+    int first;
+    $display("resets: test_mode high, registers and traffic as in functional mode");
+    core_mid();
+    test_mode = 1'b1;
+    check_groups("with test_mode high");
+    reg_write_ok(REG_GROUP_CFG + 12'(4 * 6), 32'h0000_0381, "GROUP_CFG[6] with test_mode high");
+    reg_expect(REG_GROUP_CFG + 12'(4 * 6), 32'h0000_0381, "GROUP_CFG[6] with test_mode high");
+    send_pages(10);
+    wait_quiet(6000, "with test_mode high");
+
+    // The internal hclk reset ends with the pin, and the first transfer is answered at once
+    $display("resets: hresetn with test_mode high, an ID read at the first edge after it");
+    hreset_assert();
+    first = ahb_push(REG_ID, 0, '0, 3'd2, 1, 2'b10);
+    wait_hreset_done();
+    ahb_wait(first);
+    if (!x_first[first]) fail("bench: the first transfer after hresetn was not at the first edge");
+    if (x_resp[first] || x_rdata[first] !== ID_VALUE)
+      fail($sformatf("ID read at the first edge after hresetn with test_mode high returned %h, %s", x_rdata[first],
+                     x_resp[first] ? "ERROR" : "OKAY"));
+    else if (x_waits[first] != 0)
+      fail($sformatf("ID read at the first edge after hresetn with test_mode high took %0d wait states, expected none",
+                     x_waits[first]));
+    wait_desc_ready(4000, "after hresetn with test_mode high");
+    check_groups("after hresetn with test_mode high");
+    set_reset_maps();
+
+    // The internal core reset ends with the pin, and m_axi_rready follows from its flop one edge later
+    $display("resets: core_rst_n with test_mode high, m_axi_rready within %0d cycle", RREADY_TEST_BOUND);
+    send_pages(10);
+    core_wait(200);
+    desc_hold = 1;
+    rready_bound = RREADY_TEST_BOUND;
+    core_mid();
+    core_reset_pulse(CORE_RESET_NS, 1);
+    wait_desc_ready(4000, "after core_rst_n with test_mode high");
+    reload_versions();
+    desc_hold = 0;
+    send_pages(10);
+    wait_quiet(10000, "after core_rst_n with test_mode high");
+    check_counters("with test_mode high");
+
+    core_mid();
+    test_mode = 1'b0;
+    rready_bound = RREADY_BOUND;
   endtask
 
   // Both resets, together and overlapping
@@ -2933,10 +3105,13 @@ module kv_page_gather_tb;
     set_reset_maps();
     reset_core_alone(seed % 2 == 1);
     reset_core_alone(seed % 2 == 0);
-    for (int kind = 0; kind < 3; kind++) reset_hclk_alone(kind);
+    reset_core_full();
+    for (int kind = 0; kind < 4; kind++) reset_hclk_alone(kind);
+    reset_hclk_waiting();
     wait_quiet(20000, "after hresetn alone");
     check_counters("after hresetn alone");
     for (int kind = 0; kind < 3; kind++) reset_both(kind);
+    reset_test_mode();
   endtask
 
   // Core reset edge swept over the cycles of a GROUP_CFG write or a counter read
@@ -3069,6 +3244,7 @@ module kv_page_gather_tb;
     default_pending = 0;
     idle_cycles = 0;
     quiet_idle = 64;
+    rready_bound = RREADY_BOUND;
     quiet_from = 0;
     n_desc = 0;
     desc_handshakes = 0;

@@ -67,7 +67,7 @@ make own-checks               # the project's own checks on the final database
 
 ## Known weaknesses
 
-- Six mutants survive the bench, although the bars are met: the test-mode bypass of the reset synchronizers, the reset of the ingress valid register, the copy-load qualifier in the register block's core side, the release term that waits for a slot's last beat (stuck at 1, so a slot whose consumers ack early could free before its burst ends), a wrong-size AHB access at a word address, and one clock-gate enable term in the tracker. Each needs a better test, the release term first.
+- Two mutants survive the bench, although the bars are met (29 of 30 and 19 of 20 caught). One drops the reset of the ingress valid register, whose single wrong cycle falls inside a reset that always spans at least two edges. The other inverts group 3's copy-load qualifier, which moves that copy's update one edge later but still inside the window in which the interface allows either the old or the new map. No port shows either difference, so neither has a test.
 - The locked limits give `hresetn` no port budget, although the interface releases it synchronously to `hclk` within the AHB-Lite budget. `signoff/kv_page_gather.toml` adds the 1.0 ns entry, and `signoff/pending` lists the point.
 - The specification's figures that rest on the SRAM views (the 218 ps read, the 50 ps hold, 4 mW a macro) are estimates, because the macros have typical-only timing and no characterized power.
 - The RTL is not frozen, and the outline follows the synthesized netlist until it is.
