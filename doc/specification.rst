@@ -770,11 +770,14 @@ clock, and its enable therefore comes from a register or one gate after one.
 
 The clock tree uses only the kit's buffers and inverters of x4 drive and up
 and its ICG cells, and stays LVT. SRAM clock pins are taken off the tree that
-CTS builds for the macros. After CTS the script joins each of them to the
-clock net of the leaf buffer that drives its channel's registers and removes
-the buffers left without sinks. The SRAM then sees the same clock as its
-command, write and read registers, and its 50 ps setup and hold checks and the
-read path see no skew.
+CTS builds for the macros. After CTS the script joins each bank's pair to the
+ungated net that feeds its write registers' clock gate, through one clock
+buffer placed between the two clock pins (each pin loads 25 fF). The SRAM
+clock in the RTL is ``core_clk`` itself, so it must never hang behind the
+gate. Ahead of the gate the SRAMs are clocked 80 to 160 ps before the
+registers' mean arrival at the slow corner. Their inputs need 50 ps of hold at
+every corner but have about 500 ps of setup to spare, and the read path gains
+the same amount, so hold repair adds almost no buffers at the SRAM pins.
 
 Crossings
 ~~~~~~~~~

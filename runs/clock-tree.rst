@@ -87,3 +87,59 @@ gave 14,535. The next changes are a wider score strip and a shorter tree
 insertion delay (a root buffer beside the ``core_clk`` pin, and fewer delay
 buffers on the clock-gate branches), which cuts the hold buffers that 5% OCV
 on about 490 ps of latency calls for.
+
+cts-5 and cts-6: the SRAM clock
+-------------------------------
+
+cts-5 is the tree of cts-4 built on place-3. Its global route (five
+congestion iterations, congestion allowed, a probe outside the flow) still
+overflowed, by 436 on M4, M5 and M6, but no longer in the west column: all of
+it lay in channel 1 and over bank 1's east macro (x = 90 to 120 um). A count
+of the 10,705 hold buffers by the endpoint that each chain ends on showed
+about 2,300 of them on the SRAMs' ``wd_in`` pins, most in the channels.
+
+The count also showed a fault of the tree hook. It joined each SRAM clock pin
+to the leaf net of the nearest write register, which is the gated clock of
+``u_fetch.g_write[b].u_write_gate``::
+
+   cts: g_bank\[0\].u_bank.u_sram_high.u_macro clock on clknet_leaf_17_u_fetch.g_write\[0\].u_write_gate.gated_clk ...
+
+The SRAM clock in the RTL is ``core_clk``, so that netlist would read the
+SRAMs only in cycles in which a write register loads. The hook now walks up
+from the register's leaf to the clock input of its gate, and drives each
+bank's two clock pins from one clock buffer placed between them, because each
+pin loads 25 fF (a BUFx4 on that net took 117 ps). The SRAMs are then clocked
+well ahead of the registers, which their 50 ps hold needs::
+
+   cts: sram_clock_0 drives 2 SRAM clock pins from (49.0, 144.3), fed from clknet_leaf_7_core_clk
+   cts: g_bank\[1\].u_bank.u_sram_high.u_macro clock from clknet_leaf_8_core_clk at -77.6 ps from the mean, ...
+
+On cts-6 (the same placement with this hook) hold repair inserted 6,440
+buffers in place of 10,705, and the probe's overflow fell from 436 to 266.
+Setup after the tree fell to +66.2 ps, on one path: ``m_axi_rresp[1]`` into
+the enable of ``u_fetch.u_error_gate``, which had taken four hold buffers on
+the port's stem ahead of its fanout to the ingress register. The rest of the overflow was on M6 over bank 1,
+at 9 wires for 8 tracks in 0.57 um GCells between y = 90 and 140 um, where the
+256 bank write data wires cross at the height of the ``wd_in`` pins (99.9 to
+136.5 um) beside the score bus. Lower M6 adjustments changed nothing, because
+the capacity of a GCell is rounded down to 8 tracks either way.
+
+.. list-table:: Probe global route, five congestion iterations
+   :header-rows: 1
+
+   * - Tree
+     - Hold buffers
+     - Overflow M4 / M6 / all
+     - Where
+   * - cts-2 (place-2)
+     - 11,195
+     - 245 / 312 / 768
+     - west column 537, bank 1 226
+   * - cts-5 (place-3)
+     - 10,705
+     - 101 / 331 / 436
+     - channel 1 and bank 1
+   * - cts-6 (place-3, SRAM clock hook)
+     - 6,440
+     - 47 / 214 / 266
+     - M6 over bank 1, y = 90 to 140 um
