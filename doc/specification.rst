@@ -774,7 +774,7 @@ CTS builds for the macros. After CTS the script joins each bank's pair to the
 ungated net that feeds its write registers' clock gate, through one clock
 buffer placed between the two clock pins (each pin loads 25 fF). The SRAM
 clock in the RTL is ``core_clk`` itself, so it must never hang behind the
-gate. Ahead of the gate the SRAMs are clocked 80 to 160 ps before the
+gate. Ahead of the gate the SRAMs are clocked about 50 to 130 ps before the
 registers' mean arrival at the slow corner. Their inputs need 50 ps of hold at
 every corner but have about 500 ps of setup to spare, and the read path gains
 the same amount, so hold repair adds almost no buffers at the SRAM pins.

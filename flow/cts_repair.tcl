@@ -25,6 +25,13 @@ unset_case_analysis [get_ports scan_enable]
 # Repair hold at the fast corner
 source [file join [file dirname [info script]] hold_repair.tcl]
 
+# Repair setup once more, keeping the hold buffers, then hold again. Hold buffers on a port's
+# stem slow every path behind it, such as m_axi_rresp into the error gate's enable (63 ps left).
+set_case_analysis 0 [get_ports scan_enable]
+repair_timing -setup -setup_margin 90 -repair_tns 100 -skip_buffer_removal -verbose
+unset_case_analysis [get_ports scan_enable]
+source [file join [file dirname [info script]] hold_repair.tcl]
+
 # Legalize the tree's delay buffers and the repair's cells. The default reach of 27 um left
 # write registers unplaced in the channel of bank 1 once its hold buffers had filled it.
 detailed_placement -max_displacement {50 40}

@@ -15,6 +15,13 @@ unset_case_analysis [get_ports scan_enable]
 # Repair hold at the fast corner
 source [file join [file dirname [info script]] hold_repair.tcl]
 
+# Repair setup once more, keeping the hold buffers, then hold again. Hold buffers on a port's
+# stem slow every path behind it, such as m_axi_rresp into the error gate's enable (63 ps left).
+set_case_analysis 0 [get_ports scan_enable]
+repair_timing -setup -setup_margin 50 -repair_tns 100 -skip_buffer_removal -verbose
+unset_case_analysis [get_ports scan_enable]
+source [file join [file dirname [info script]] hold_repair.tcl]
+
 # Legalize the new cells and route what changed
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_post_repair.rpt
