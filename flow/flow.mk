@@ -58,9 +58,16 @@ $(FLOW_RESULTS)/2_floorplan.odb: | flow-tech $(FLOW_RESULTS)/1_synth.odb
 	$(FLOW_FLOORPLAN_RECIPE)
 
 # Place from the saved floorplan
-place: flow-tech | $(FLOW_RESULTS)/2_floorplan.odb
+define FLOW_PLACE_RECIPE
 	$(FLOW_ORFS) clean_place
 	$(FLOW_ORFS) DONT_USE_CELLS="$(shell cat $(FLOW_TECH_DIR)/dont_use.txt)" do-place
+endef
+
+place: flow-tech | $(FLOW_RESULTS)/2_floorplan.odb
+	$(FLOW_PLACE_RECIPE)
+
+$(FLOW_RESULTS)/3_place.odb: | flow-tech $(FLOW_RESULTS)/2_floorplan.odb
+	$(FLOW_PLACE_RECIPE)
 
 # Build the clock tree from the saved placement
 cts: flow-tech | $(FLOW_RESULTS)/3_place.odb
