@@ -467,6 +467,11 @@ um. This document uses the 280 x 140 um outline of the plan, which is 47% by
 the same count and within the error of the estimate. Synthesis gives the real
 figure, and the outline is fixed at RTL freeze.
 
+The synthesized netlist of the frozen RTL has 7,876 um2 of cells, so the
+outline is fixed at a die of 293.76 x 146.88 um (43,147 um2) with the core
+2.16 um inside it on every side (289.44 x 142.56 um), at 46.3% utilization
+with the macros. ``flow/outline.mk`` holds it.
+
 Trial synthesis maps the RTL with yosys (``synth -flatten``, then
 ``dfflibmap`` and ``abc`` to the LVT slow-corner Liberty) at each accepted bank
 count. The counts are before buffering, hold repair, scan and clock tree. The
@@ -750,6 +755,13 @@ so the band would need about 15 um more (a 71 um band, about 39% utilization)
 to reach 70%. The trial global route decides before RTL freeze. If it confirms
 this estimate, the macro arrangement or the outline changes then, as row 8 of
 *Design review of the KV-page broadcast gather* requires.
+
+The trial route counted the band's busiest column at 1,429 wires, 67% of its
+raw M4 and M6 tracks and 92% of the router's capacity after the adjustments
+and the grid. The plan's 70% rule counts raw tracks, as this budget does, so
+the arrangement and the outline were kept at RTL freeze. The global route of
+the whole design with its hold buffers ended with no overflow, and the
+detailed route is the test of that decision.
 
 Clocks
 ------

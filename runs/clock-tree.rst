@@ -143,3 +143,34 @@ the capacity of a GCell is rounded down to 8 tracks either way.
      - 6,440
      - 47 / 214 / 266
      - M6 over bank 1, y = 90 to 140 um
+
+cts-7 and the first global route: late clocks behind the macro
+-----------------------------------------------------------------
+
+place-4 placed score stages 2 and 3 at their crossing heights (a density of
+10.05 bits a um above and below the ``wd_in`` band and 3.05 inside it). Its
+placement repair still timed ``scan_enable`` free and spent itself on scan
+enable pins (func WNS +66.8 ps after placement); place-5 holds it at 0 and
+gives +120.1 ps. On place-4 the tree (cts-7) gave func setup +90.0 ps, hold
++3.7 ps at the fast corner and 6,174 hold buffers, and the probe's overflow
+fell to 108. The flow's own global route then ended with no overflow after
+16 extra iterations (8 min 15 s)::
+
+   Total          5208331       1795840           34.48%             0 /  0 /  0
+
+With global-route parasitics, though, 1,516 endpoints missed hold, down to
+-147 ps, and hold repair stopped improving at -131 ps after 1,100 iterations,
+so the run was stopped. The capture clocks were late, not the data. On
+``u_fetch.g_desc[1].page_q[24]`` the last tree buffer took 139 ps at the fast
+corner, because its input net ran from ``clkbuf_2_2_0`` in channel 1 down
+below the macro row and back up to the register in the centre gap::
+
+   clkbuf_2_2_0_u_fetch.g_desc\[1\].entry_clock   at (95.7, 110.2)   channel 1
+   u_fetch.g_desc\[1\].page_q\[24\]$_DFF_P_        at (116.5, 126.9)  centre gap
+   guides: M4 76.4 to 100.3 um at y = 59.9, M3 down to y = 50.2, M4 and M5 to x = 111 um at y = 44 ...
+
+The tree builder had placed such buffers over bank 1's east macro, where M6
+is full, and legalization moved 23 of them more than 10 um from their loads,
+most into channel 1. ``cts_relocate.tcl`` now puts each such buffer back at
+the centre of its loads before the SRAM hook and the balance run, and
+legalizes again.
