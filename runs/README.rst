@@ -92,6 +92,69 @@ decided.
      - -
      - 83,149 cells, 53.4%
      - `clock-tree.rst`_
+   * - cts-5
+     - clock tree on place-3
+     - +87.7 (func)
+     - 0
+     - +3.1 fast, +5.1 slow
+     - 436 (probe, 5 iterations)
+     - -
+     - 82,552 cells, 53.3%
+     - `clock-tree.rst`_
+   * - cts-6
+     - clock tree on place-3, SRAMs clocked ahead of their write gates
+     - +66.2 (func)
+     - 0
+     - +2.2 fast, +6.0 slow
+     - 266 (probe)
+     - -
+     - 77,844 cells, 52.4%
+     - `clock-tree.rst`_
+   * - place-4
+     - placement, score crossing spread by height
+     - +66.8 (flow view)
+     - 0
+     - -
+     - -
+     - -
+     - 20,707 with macros, 50.2%
+     - `clock-tree.rst`_
+   * - cts-7
+     - clock tree on place-4
+     - +90.0 (func)
+     - 0
+     - +3.7 fast, +7.7 slow
+     - 108 (probe)
+     - -
+     - 77,646 cells, 52.4%
+     - `clock-tree.rst`_
+   * - grt-1
+     - global route of cts-7, stopped in hold repair
+     - -
+     - -
+     - -147 fast at global route
+     - 0
+     - -
+     - -
+     - `clock-tree.rst`_
+   * - place-5
+     - placement with scan_enable held at 0 in repair
+     - +120.1 (func)
+     - 0
+     - -
+     - -
+     - -
+     - 20,707 with macros, 50.2%
+     - `clock-tree.rst`_
+   * - cts-8
+     - clock tree on place-5
+     - +63.2 (func, error gate enable)
+     - 0
+     - +4.7 fast, +7.9 slow
+     - -
+     - -
+     - 78,651 cells, 52.5%
+     - `clock-tree.rst`_
 
 .. _trial-synthesis.rst: trial-synthesis.rst
 .. _clock-tree.rst: clock-tree.rst
