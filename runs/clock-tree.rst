@@ -171,6 +171,12 @@ below the macro row and back up to the register in the centre gap::
 
 The tree builder had placed such buffers over bank 1's east macro, where M6
 is full, and legalization moved 23 of them more than 10 um from their loads,
-most into channel 1. ``cts_relocate.tcl`` now puts each such buffer back at
-the centre of its loads before the SRAM hook and the balance run, and
-legalizes again.
+most into channel 1. A hook that put each such buffer back at the centre of
+its loads (21 to 23 buffers) only moved the crossing to the parent net: on a
+probe global route of cts-7 with it, hold reached -182 ps, now on bank 0's
+write registers and descriptor 0, and the tree built with it gave +46.6 ps of
+setup. It was taken out again. The cause stands: clock nets that cross bank 0
+or bank 1 find M6 full at the height of the write data and the score bus, and
+the global route takes them round below the macro row. Until the clock nets
+get their tracks there first, the global-route stage bounds hold repair at
+400 iterations, and the misses go on to sign-off.
