@@ -4,26 +4,26 @@
 
 ![Placed layout](runs/trial/placed.png)
 
-The picture is the placed design of run place-2: the eight SRAMs along the north edge, the scheduler and tracker in and below the centre gap, and the egress port registers along the south edge (see `runs/trial/README.rst`).
+The picture is the placed design of run place-2 (before the score crossing and grid changes): the eight SRAMs along the north edge, the scheduler and tracker in and below the centre gap, and the egress port registers along the south edge (see `runs/trial/README.rst`).
 
 ## Status
 
-The design is **not signed off**, and no full `signoff` run has been made. RTL, testbench, reference and protocol models, constraints and the flow through placement are in place, and CI passes. The clock tree meets its margin with the project's hooks (run cts-4), but the global route overflows once hold buffers are in. Global and detailed routing, GDS, the hand-off views and a full `signoff` run are the next work. Every open item is listed in `signoff/pending`. The figures below are from the runs listed in `runs/README.rst` of the same RTL.
+The design is **not signed off**, and no full `signoff` run has been made yet. The RTL is frozen, and with it the outline: a 293.76 x 146.88 um die (43,147 um2) at 46.3% starting utilization (`flow/outline.mk`). RTL, testbench, reference and protocol models, constraints and the flow through global routing are in place, and CI passes. The global route of the whole design now ends with no overflow (run grt-1), but clock nets that cross banks 0 and 1 take long detours below the macro row, and with global-route parasitics about 1,500 endpoints miss hold by up to 150 ps. Detailed routing, GDS, the hand-off views and a full `signoff` run are the next work. Every open item is listed in `signoff/pending`. The figures below are from the runs listed in `runs/README.rst` of the frozen RTL.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Setup WNS after placement at least +120 ps | +124.7 ps | place-2 |
-| Setup WNS after CTS at least +80 ps | +88.7 ps (func) | cts-4 |
-| Hold after CTS, both corners | +4.5 ps fast, +9.7 ps slow | cts-4 |
-| Setup WNS after global route at least +40 ps | not reached | |
-| Global route overflow | 0 before hold repair (trial-grt on place-2); 768 after it, on M2, M4 and M6 | cts-2 |
+| Setup WNS after placement at least +120 ps | +120.1 ps (func) | place-5 |
+| Setup WNS after CTS at least +80 ps | +90.0 ps on place-4, +63.2 ps on place-5 (one input into a clock gate's enable) | cts-7, cts-8 |
+| Hold after CTS, both corners | +3.7 ps fast, +7.7 ps slow | cts-7 |
+| Setup WNS after global route at least +40 ps | not measured: hold repair stalled | grt-1 |
+| Global route overflow | 0 after 16 extra iterations | grt-1 |
 | Setup and hold at sign-off, SS with OCV, hold also at FF | not run | |
 | Ingress rate at least 0.99 beats a cycle | 1.00 | bench, test=workload |
 | Egress rate at least 0.99 beats a cycle | 1.00 | bench, test=workload |
 | Latency at most 7 cycles | 7 | bench, test=latency |
-| Starting utilization 46%, 2:1 outline | 46.3%, 293.76 x 146.88 um | place-2 |
-| SLVT at most 28% of cells | 1.7% | place-2 |
-| Static IR at most 2.5% per rail | 3.3% VDD, 41% VSS on the placed grid; 1.96% and 1.57% on a trial grid with unsnapped M7 and 0.216 um M5 straps, not yet in the flow (estimates) | trial IR on place-2 |
+| Starting utilization 46%, 2:1 outline | 46.3%, 293.76 x 146.88 um | place-5 |
+| SLVT at most 28% of cells | 0.6% | place-5 |
+| Static IR at most 2.5% per rail | 1.49% VDD, 1.56% VSS on the flow's grid (estimate) | trial IR on place-3 |
 | Release loop, ack register to slot-free register in one cycle | one cycle, +180 ps slack | release_loop check on place-1 |
 | RC correlation within 30 ps, wire capacitance within 5% | not run (needs a routed database) | |
 
@@ -59,6 +59,9 @@ It runs `make ci`: `signoff run --only lock,design,bench,coverage,mutants`, the 
 
 ```
 make synth floorplan place    # the flow through placement, under build/flow
+make cts route final          # clock tree, global and detailed routing, fill, GDS
+make views                    # GDS, LEF, Liberty at each corner, netlist, SPEF and SDC, under build/views
+make signoff                  # everything from a clean checkout, then signoff and the own checks
 make ci                       # what CI runs
 make model-check              # the Python reference model's scenarios
 make model                    # the Murphi models (about 17 minutes)
@@ -70,4 +73,5 @@ make own-checks               # the project's own checks on the final database
 - Two mutants survive the bench, although the bars are met (29 of 30 and 19 of 20 caught). One drops the reset of the ingress valid register, whose single wrong cycle falls inside a reset that always spans at least two edges. The other inverts group 3's copy-load qualifier, which moves that copy's update one edge later but still inside the window in which the interface allows either the old or the new map. No port shows either difference, so neither has a test.
 - The locked limits give `hresetn` no port budget, although the interface releases it synchronously to `hclk` within the AHB-Lite budget. `signoff/kv_page_gather.toml` adds the 1.0 ns entry, and `signoff/pending` lists the point.
 - The specification's figures that rest on the SRAM views (the 218 ps read, the 50 ps hold, 4 mW a macro) are estimates, because the macros have typical-only timing and no characterized power.
-- The RTL is not frozen, and the outline follows the synthesized netlist until it is.
+- Two clock gates take their enables from the R channel inputs (`u_fetch.u_ingress_gate` and `u_fetch.u_error_gate`), unlike the specification's rule that a gate's enable comes from a register or one gate after one. Timing meets, but the error gate's enable is the worst path after the tree (+63.2 ps in cts-8), so registering the response ahead of it is the first RTL change that a report would justify.
+- Clock nets that cross banks 0 and 1 detour below the macro row in the global route, because M6 there carries the score bus and the bank write data; the registers behind them miss hold by up to 150 ps with global-route parasitics.
