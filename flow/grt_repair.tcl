@@ -12,17 +12,9 @@ set_case_analysis 0 [get_ports scan_enable]
 repair_timing -setup -setup_margin 50 -repair_tns 100 -verbose
 unset_case_analysis [get_ports scan_enable]
 
-# Repair hold at the fast corner, within a bounded number of iterations. Where the global route
-# takes a clock net round a macro, its registers miss hold by up to 150 ps, and repair stalls.
-set hold_limits {-max_iterations 400}
-source [file join [file dirname [info script]] hold_repair.tcl]
-
-# Repair setup once more, keeping the hold buffers, then hold again. Hold buffers on a port's
-# stem slow every path behind it, such as m_axi_rresp into the error gate's enable (63 ps left).
-set_case_analysis 0 [get_ports scan_enable]
-repair_timing -setup -setup_margin 50 -repair_tns 100 -skip_buffer_removal -verbose
-unset_case_analysis [get_ports scan_enable]
-source [file join [file dirname [info script]] hold_repair.tcl]
+# Hold is not repaired at this stage. Where the global route takes a clock net round a macro, its
+# registers miss hold by up to 150 ps, and repair stalled there for over 1,700 iterations without
+# moving the worst endpoint. Those misses go on to sign-off and to the ECO stage.
 
 # Legalize the new cells and route what changed
 detailed_placement

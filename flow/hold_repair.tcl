@@ -10,10 +10,6 @@ foreach lib_cell [get_lib_cells */*] {
 }
 set_dont_use $other_buffers
 
-# Take the stage's limit on repair, where it sets one
-if {![info exists hold_limits]} {
-  set hold_limits {}
-}
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$hold_limits -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 unset_dont_use $other_buffers
 set_dont_use $::env(DONT_USE_CELLS)
