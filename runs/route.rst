@@ -47,3 +47,11 @@ take them. Candidates, none of them tried yet: routing the clock nets first
 and holding their routes while the rest is routed, keeping a band of M6 over
 each macro for the tree, or building the tree so that only its upper levels
 cross the macros, with strong drivers on both sides.
+
+Detailed route
+--------------
+
+Detailed routing started at 21:00 on 8 threads. Its first pass had reached
+70% of the design after 14.5 minutes with 13,427 violations and 26.7 GB of
+memory, and was still running when this record was written. It has not
+finished, so there is no GDS and no sign-off run yet.
