@@ -155,6 +155,24 @@ decided.
      - -
      - 78,651 cells, 52.5%
      - `clock-tree.rst`_
+   * - place-6
+     - placement, ingress registers at their SRAM pins' heights
+     - +127.5 (func)
+     - 0
+     - -
+     - -
+     - -
+     - 20,706 with macros, 50.2%
+     - `clock-tree.rst`_
+   * - cts-9
+     - clock tree on place-6
+     - +90.2 (func)
+     - 0
+     - +2.7 fast, +5.6 slow; -70.2 fast with global-route parasitics (probe)
+     - -
+     - -
+     - 77,936 cells, 52.4%
+     - `clock-tree.rst`_
 
 .. _trial-synthesis.rst: trial-synthesis.rst
 .. _clock-tree.rst: clock-tree.rst

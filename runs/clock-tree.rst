@@ -180,3 +180,39 @@ or bank 1 find M6 full at the height of the write data and the score bus, and
 the global route takes them round below the macro row. Until the clock nets
 get their tracks there first, the global-route stage bounds hold repair at
 400 iterations, and the misses go on to sign-off.
+
+place-6 and cts-9: ingress registers at their pins' heights
+-------------------------------------------------------------
+
+Global placement had pulled the 256 ingress data registers to the top of the
+centre gap (y = 123 to 143 um), near the R channel's pins, so their wires to
+the banks' write registers crowded M6 at the gap's west edge before they
+spread to the ``wd_in`` heights (99.9 to 136.5 um). ``ingress_place.tcl`` now
+puts each of them at the height of the pin that its bit is written to, with
+its place across the gap kept, right after the score registers. On the same
+floorplan as place-5 (run in its own build folder, from the scripts of
+commit c991884 and this hook):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - place-5 / cts-8
+     - place-6 / cts-9
+   * - func setup after placement (stage margin check)
+     - +120.1 ps
+     - +127.5 ps
+   * - func setup after the tree
+     - +63.2 ps
+     - +90.2 ps
+   * - hold buffers after the tree
+     - 6,782
+     - 6,518
+   * - worst hold with global-route parasitics (probe)
+     - -123.5 ps (clean pass)
+     - -70.2 ps
+
+The probe routed cts-9 globally with 30 congestion iterations. The late
+clocks of the descriptor and fetch registers are gone; what is left lies on
+bank 0's write registers (``u_fetch.g_write[0].write_data_q[146]``, -70.2 ps
+on SI and -68.0 ps on D), whose gated tree is the next to look at.
