@@ -8,13 +8,13 @@ The picture is the placed design of run place-2 (before the score crossing and g
 
 ## Status
 
-The design is **not signed off**, and no full `signoff` run has been made yet. The RTL is frozen, and with it the outline: a 293.76 x 146.88 um die (43,147 um2) at 46.3% starting utilization (`flow/outline.mk`). RTL, testbench, reference and protocol models, constraints and the flow through global routing are in place, and CI passes. The global route of the whole design now ends with no overflow (run grt-1), but clock nets that cross banks 0 and 1 take long detours below the macro row, and with global-route parasitics about 1,500 endpoints miss hold by up to 150 ps. Detailed routing, GDS, the hand-off views and a full `signoff` run are the next work. Every open item is listed in `signoff/pending`. The figures below are from the runs listed in `runs/README.rst` of the frozen RTL.
+The design is **not signed off**, and no full `signoff` run has been made yet. The RTL is frozen, and with it the outline: a 293.76 x 146.88 um die (43,147 um2) at 46.3% starting utilization (`flow/outline.mk`). RTL, testbench, reference and protocol models, constraints and the flow through global routing are in place, and CI passes. The global route of the whole design now ends with no overflow (run grt-1), but clock nets that cross banks 0 and 1 take long detours below the macro row, and with global-route parasitics their registers miss hold (first pass: about 2,200 endpoints, to -123 ps; with the ingress registers placed at their SRAM pins' heights, to -70 ps on bank 0's write registers). Detailed routing, GDS, the hand-off views and a full `signoff` run are the next work. Every open item is listed in `signoff/pending`. The figures below are from the runs listed in `runs/README.rst` of the frozen RTL.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Setup WNS after placement at least +120 ps | +120.1 ps (func) | place-5 |
-| Setup WNS after CTS at least +80 ps | +90.0 ps on place-4, +63.2 ps on place-5 (one input into a clock gate's enable) | cts-7, cts-8 |
-| Hold after CTS, both corners | +3.7 ps fast, +7.7 ps slow | cts-7 |
+| Setup WNS after placement at least +120 ps | +127.5 ps (func) | place-6 |
+| Setup WNS after CTS at least +80 ps | +90.2 ps (func) | cts-9 |
+| Hold after CTS, both corners | +2.7 ps fast, +5.6 ps slow; -70.2 ps fast with global-route parasitics (probe) | cts-9 |
 | Setup WNS after global route at least +40 ps | not measured: hold repair stalled | grt-1 |
 | Global route overflow | 0 after 16 extra iterations | grt-1 |
 | Setup and hold at sign-off, SS with OCV, hold also at FF | not run | |
@@ -73,5 +73,5 @@ make own-checks               # the project's own checks on the final database
 - Two mutants survive the bench, although the bars are met (29 of 30 and 19 of 20 caught). One drops the reset of the ingress valid register, whose single wrong cycle falls inside a reset that always spans at least two edges. The other inverts group 3's copy-load qualifier, which moves that copy's update one edge later but still inside the window in which the interface allows either the old or the new map. No port shows either difference, so neither has a test.
 - The locked limits give `hresetn` no port budget, although the interface releases it synchronously to `hclk` within the AHB-Lite budget. `signoff/kv_page_gather.toml` adds the 1.0 ns entry, and `signoff/pending` lists the point.
 - The specification's figures that rest on the SRAM views (the 218 ps read, the 50 ps hold, 4 mW a macro) are estimates, because the macros have typical-only timing and no characterized power.
-- Two clock gates take their enables from the R channel inputs (`u_fetch.u_ingress_gate` and `u_fetch.u_error_gate`), unlike the specification's rule that a gate's enable comes from a register or one gate after one. Timing meets, but the error gate's enable is the worst path after the tree (+63.2 ps in cts-8), so registering the response ahead of it is the first RTL change that a report would justify.
+- Two clock gates take their enables from the R channel inputs (`u_fetch.u_ingress_gate` and `u_fetch.u_error_gate`), unlike the specification's rule that a gate's enable comes from a register or one gate after one. Timing meets, but the error gate's enable was the worst path after the tree in cts-8 (+63.2 ps), so registering the response ahead of it is the first RTL change that a report would justify.
 - Clock nets that cross banks 0 and 1 detour below the macro row in the global route, because M6 there carries the score bus and the bank write data; the registers behind them miss hold by up to 150 ps with global-route parasitics.
