@@ -51,7 +51,11 @@ cross the macros, with strong drivers on both sides.
 Detailed route
 --------------
 
-Detailed routing started at 21:00 on 8 threads. Its first pass had reached
-70% of the design after 14.5 minutes with 13,427 violations and 26.7 GB of
-memory, and was still running when this record was written. It has not
+Detailed routing started at 21:00 on 8 threads, with 26 to 33 GB of memory.
+Its first two passes took 25 and 37 minutes::
+
+   [INFO DRT-0199]   Number of violations = 30579.
+   [INFO DRT-0199]   Number of violations = 5819.
+
+The third pass was running when this record was written. The route has not
 finished, so there is no GDS and no sign-off run yet.
