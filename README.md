@@ -37,7 +37,7 @@ The project needs the installed `signoff` command, which is its sign-off: only S
 .ci/run
 ```
 
-It runs `make ci`: `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its checks (unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies), `signoff run --early` on the placed database, and the floorplan and scan check. From a clean clone of commit ed3307d it passed in 28 minutes on 8 threads, while a flow run shared the machine, so CI runs over its 20-minute aim.
+It runs `make ci`: `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its checks (unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies), `signoff run --early` on the placed database, and the floorplan and scan check. From a clean clone of commit 0b25996 it passed in 35 minutes on 8 threads, while a detailed route shared the machine, so CI runs over its 20-minute aim.
 
 ## Layout of the repository
 
