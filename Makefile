@@ -32,6 +32,12 @@ ci: bench flow-ci early floorplan-check
 
 # Full sign-off from a clean checkout
 signoff-run:
-	signoff run $(CONFIG)
+	signoff run $(CONFIG) --record -j $(FLOW_CORES)
 
-signoff: final signoff-run own-checks
+# Both the command and the project's own checks run, whatever the first
+# gives; the target then fails if either failed
+signoff: final
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
