@@ -6,7 +6,7 @@ CHECKS_DIR     := $(CHECKS_ROOT)/scripts/checks
 CHECKS_CASES   := $(CHECKS_ROOT)/tests/cases/checks
 CHECKS_WORK    := $(CHECKS_ROOT)/build/checks
 CHECKS_BAD     := $(CHECKS_ROOT)/build/checks_bad
-CHECKS_NAMES   := xstate slvt_share utilization stage_margins release_loop rc_correlation clock_slew rc_fit
+CHECKS_NAMES   := xstate slvt_share utilization stage_margins release_loop rc_correlation clock_slew rc_fit scan_shift
 
 ifndef FLOW_ORFS
 include $(CHECKS_ROOT)/flow/flow.mk
@@ -182,6 +182,20 @@ bad-rc_fit:
 	  $(CHECKS_BAD)/rc_fit/work/rc_fit.tcl $(CHECKS_BAD)/rc_fit/stale_rc_fit.tcl
 	$(CHECKS_RUN) --timeout 7200 --expect-fail 'disagrees with this fit' rc_fit -- \
 	  python3 $(CHECKS_DIR)/rc_fit.py --odb $(CHECKS_FINAL_ODB) --work $(CHECKS_BAD)/rc_fit/work --compare $(CHECKS_BAD)/rc_fit/stale_rc_fit.tcl
+
+# Shift a pattern through every scan chain of the final netlist
+check-scan_shift:
+	FLOW_HOME=$(FLOW_HOME) $(CHECKS_RUN) --timeout 3600 --log $(CHECKS_WORK)/scan_shift.log scan_shift -- \
+	  tclsh $(CHECKS_ROOT)/tests/scan/scan_shift.tcl -results $(CHECKS_RESULTS) -work $(CHECKS_WORK)/scan_shift
+
+# Swap the scan inputs of two flops of chain 0
+bad-scan_shift:
+	mkdir -p $(CHECKS_BAD)/scan_shift
+	tclsh $(CHECKS_ROOT)/tests/scan/swap_links.tcl $(CHECKS_RESULTS)/6_final.v $(CHECKS_RESULTS)/scan_chains.tsv \
+	  $(CHECKS_BAD)/scan_shift/swapped.v
+	FLOW_HOME=$(FLOW_HOME) $(CHECKS_RUN) --timeout 3600 --expect-fail 'of 16 chains passed' scan_shift -- \
+	  tclsh $(CHECKS_ROOT)/tests/scan/scan_shift.tcl -results $(CHECKS_RESULTS) -netlist $(CHECKS_BAD)/scan_shift/swapped.v \
+	  -work $(CHECKS_BAD)/scan_shift/work
 
 # Write the flow's layer RC from the final route
 rc-fit:

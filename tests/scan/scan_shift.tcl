@@ -25,6 +25,7 @@ set work [file normalize ${-work}]
 
 proc fail { message } {
   puts "scan_shift: FAIL $message"
+  puts "CHECK scan_shift FAIL $message"
   exit 1
 }
 
@@ -266,3 +267,4 @@ if { $verdict ne "PASS" || $passed != 16 } {
   fail "$passed of 16 chains passed, see $run_log"
 }
 puts "scan_shift: PASS"
+puts "CHECK scan_shift PASS 16 chains shifted on [file tail $netlist]"
