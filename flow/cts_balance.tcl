@@ -130,7 +130,7 @@ foreach clock_object [all_clocks] {
       for {set i 0} {$i < $count} {incr i} {
         insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $name] \
           -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-          -buffer_name clock_delay -net_name clock_delay
+          -buffer_name clock_delay -net_name clock_delay_net
       }
     }
     estimate_parasitics -placement

@@ -60,7 +60,7 @@ foreach clock_port {core_clk} {
     set location [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {$y_sum / [llength $loads] / double($dbu)}]]
     set name ${clock_port}_${column}_column
     insert_buffer -buffer_cell $buffer_cell -net $clock_port -load_pins $loads -location $location \
-      -buffer_name $name -net_name $name
+      -buffer_name $name -net_name ${name}_net
     # Mark the buffer as part of the netlist, or the tree builder takes the net for one it has built
     set buffer [[[[lindex $iterms 0] getNet] getFirstOutput] getInst]
     $buffer setSourceType NETLIST

@@ -142,7 +142,7 @@ dict for {net_name pins} $groups {
   set location [list [expr {$x_sum / [llength $pins] / double($dbu)}] [expr {$y_sum / [llength $pins] / double($dbu)}]]
   set name sram_clock_$index
   insert_buffer -buffer_cell $sram_buffer -net $net_name -load_pins [lmap pin $pins {get_pins [$pin getName]}] \
-    -location $location -buffer_name $name -net_name $name
+    -location $location -buffer_name $name -net_name ${name}_net
   puts [format "cts: %s drives %d SRAM clock pins from (%.1f, %.1f), fed from %s" $name [llength $pins] \
     {*}$location $net_name]
   incr index
