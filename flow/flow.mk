@@ -78,12 +78,17 @@ $(FLOW_RESULTS)/4_cts.odb: | flow-tech $(FLOW_RESULTS)/3_place.odb
 	$(FLOW_ORFS) clean_cts
 	$(FLOW_ORFS) DONT_USE_CELLS="$(shell cat $(FLOW_TECH_DIR)/dont_use.txt)" do-cts
 
-# Route globally, then in detail only without overflow, from the saved clock tree
+# Route globally, then in detail only without overflow, from the saved clock tree; then give
+# nets names apart from cells before the filler cells
 define FLOW_ROUTE_RECIPE
 	$(FLOW_ORFS) clean_route
 	$(FLOW_ORFS) DONT_USE_CELLS="$(shell cat $(FLOW_TECH_DIR)/dont_use.txt)" do-5_1_grt
 	QT_QPA_PLATFORM=offscreen $(FLOW_ORFS) OR_ARGS=-gui RUN_SCRIPT=$(FLOW_DIR)/grt_map.tcl RUN_LOG_NAME_STEM=5_grt_map run
-	$(FLOW_ORFS) DONT_USE_CELLS="$(shell cat $(FLOW_TECH_DIR)/dont_use.txt)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(FLOW_ORFS) DONT_USE_CELLS="$(shell cat $(FLOW_TECH_DIR)/dont_use.txt)" do-5_2_route
+	mv $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_drt.odb
+	$(FLOW_ORFS) RUN_SCRIPT=$(FLOW_DIR)/route_names.tcl RUN_LOG_NAME_STEM=5_2_route_names run
+	@test -f $(FLOW_RESULTS)/5_2_route.odb || { echo "route: the names stage wrote no 5_2_route.odb"; exit 1; }
+	$(FLOW_ORFS) DONT_USE_CELLS="$(shell cat $(FLOW_TECH_DIR)/dont_use.txt)" do-5_3_fillcell do-5_route do-5_route.sdc
 endef
 
 route: flow-tech | $(FLOW_RESULTS)/4_cts.odb
