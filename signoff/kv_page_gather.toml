@@ -40,31 +40,39 @@ reason = "scan flops and chains are inserted by the flow's odb scripts after syn
 # Ports that carry no information by design
 [[allow]]
 what = "unread_input"
-names = ["desc_data", "scan_in", "htrans", "hwdata"]
-reason = "descriptor bits 10:0 and 63:43 are ignored by the interface, htrans[0] is not needed because SEQ and NONSEQ are served alike, hwdata above bit 12 holds no register field, and scan_in is read only once the flow stitches the chains"
+names = ["desc_data", "htrans", "hwdata"]
+reason = "descriptor bits 10:0 and 63:43 are ignored by the interface, htrans[0] is not needed because SEQ and NONSEQ are served alike, and hwdata above bit 12 holds no register field"
 
 [[allow]]
 what = "constant_output"
-names = ["m_axi_arlen", "m_axi_arsize", "m_axi_arburst", "m_axi_araddr", "scan_out"]
-reason = "every read is one 64-beat INCR burst of 32-byte beats at a 2 KB page boundary, so arlen, arsize, arburst and araddr[10:0] are fixed; scan_out is tied low until the flow stitches the chains"
+names = ["m_axi_arlen", "m_axi_arsize", "m_axi_arburst", "m_axi_araddr"]
+reason = "every read is one 64-beat INCR burst of 32-byte beats at a 2 KB page boundary, so arlen, arsize, arburst and araddr[10:0] are fixed"
 
 # Clock-domain crossings
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "hresetn"]
+to = ["u_core_reset_sync.stage_1_q", "u_core_reset_sync.stage_2_q", "u_hclk_reset_sync.stage_1_q", "u_hclk_reset_sync.stage_2_q"]
 modes = ["func"]
 reason = "asynchronous assertion of each domain's reset, into its reset synchronizer"
 
 [[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["u_regs.u_host.hrdata", "u_regs.u_host.hresp", "u_regs.u_host.hreadyout", "u_regs.u_host.phase_valid_q"]
+modes = ["func"]
+reason = "AHB-Lite releases hresetn synchronously to hclk, and these response and address-phase registers take it as a synchronous reset; the SDC times those paths within the 1.0 ns AHB input budget"
+
+[[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.u_host.request_q"]
+from = ["u_regs.u_host.request"]
 to = ["u_regs.u_request_sync.stage_1_q"]
 stages = 3
 reason = "four-phase request into core_clk"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.u_core.acknowledge_q"]
+from = ["u_regs.u_core.acknowledge"]
 to = ["u_regs.u_acknowledge_sync.stage_1_q"]
 stages = 2
 reason = "four-phase acknowledge into hclk"
@@ -85,12 +93,12 @@ reason = "hclk reset status into core_clk"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.u_host.transfer_config_q", "u_regs.u_host.transfer_write_q", "u_regs.u_host.transfer_index_q", "u_regs.u_host.transfer_mask_q", "u_regs.u_host.transfer_limit_q"]
+from = ["u_regs.u_host.transfer_config", "u_regs.u_host.transfer_write", "u_regs.u_host.transfer_index", "u_regs.u_host.transfer_mask", "u_regs.u_host.transfer_limit"]
 reason = "held transfer register with no reset, loaded only while request and acknowledge are low, captured by a clock gate that the synchronized request enables"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.u_core.read_hold_q"]
+from = ["u_regs.u_core.read_hold"]
 reason = "held read data with no reset, sampled into hrdata only while the synchronized acknowledge is high"
 
 [[crossing]]
