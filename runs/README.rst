@@ -173,8 +173,37 @@ decided.
      - -
      - 77,936 cells, 52.4%
      - `clock-tree.rst`_
+   * - grt-2
+     - global route of cts-9 (second pass, clean clone of 2a2ff27)
+     - +30.2 (func)
+     - 0
+     - -53.3 fast, -45.5 slow (not repaired at this stage)
+     - 0 after 9 extra iterations
+     - -
+     - 78,136 cells, 52.5%
+     - `route.rst`_
+   * - pass-2
+     - detailed route of grt-2, filler, GDS, signoff (make signoff, clean clone of 2a2ff27)
+     - +8.5 (sign-off, SS)
+     - 0
+     - -50.3 FF, -48.6 TT, -43.9 SS (sign-off); netlist unreadable by Yosys
+     - -
+     - 0 router violations after 7 passes; deck passes
+     - 10,418 (sign-off's cell area)
+     - `signoff.rst`_
+   * - pass-2n
+     - pass-2's route with net names fixed, filler, GDS, signoff
+     - +8.6 (sign-off, SS)
+     - 0
+     - -50.7 FF (813 endpoints), -49.2 TT, -44.6 SS
+     - -
+     - deck passes
+     - 10,418 (sign-off's cell area)
+     - `signoff.rst`_
 
 .. _trial-synthesis.rst: trial-synthesis.rst
 .. _clock-tree.rst: clock-tree.rst
 .. _trial/README.rst: trial/README.rst
 .. _placement.rst: placement.rst
+.. _route.rst: route.rst
+.. _signoff.rst: signoff.rst

@@ -59,3 +59,80 @@ Its first two passes took 25 and 37 minutes::
 
 The third pass was running when this record was written. The route has not
 finished, so there is no GDS and no sign-off run yet.
+
+Second pass: ``make signoff`` from a clean clone of commit 2a2ff27
+------------------------------------------------------------------
+
+The second pass is ``make signoff`` in a clean clone of commit 2a2ff27, on 8
+threads. It rebuilt place-6 and cts-9 exactly (func setup +90.2 ps after the
+tree, hold +2.7 ps fast and +5.6 ps slow, 77,936 cells), so the figures of
+``clock-tree.rst`` for those runs are this pass's. Its global route (grt-2)
+ended with no overflow after 9 extra iterations::
+
+   M6              1007464        514985           51.12%             0 /  0 /  0
+   Total          5208233       1743174           33.47%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1153423 um
+
+Setup repair on global-route parasitics reached +45.3 ps and legalization
+left +30.2 ps, against the stage's +40 ps::
+
+   5_grt: func setup WNS 30.2 ps, TNS 0.0 ps at the slow corner; hold WNS -53.3 ps at the fast corner, -45.5 ps at the slow, TNS -12826.0 ps
+
+Where hold is missed after the global route
+--------------------------------------------
+
+A probe of cts-9 (30 congestion iterations, global-route parasitics, the
+flow's view with ``scan_enable`` free) counts 1,385 endpoints under 0 ps at
+the fast corner. Most miss by a few picoseconds; the late clocks of the
+write registers and the ring registers make the deep ones:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Endpoints
+     - Worst (ps)
+     - Mean (ps)
+   * - ``u_score.stage_1_q``
+     - 538
+     - -13.1
+     - -6.4
+   * - ``u_fetch.g_write[*]`` (write data and row)
+     - 331
+     - -70.2
+     - -22.2
+   * - ``u_fetch.ingress_data_q``
+     - 112
+     - -7.0
+     - -3.2
+   * - ``u_fetch.ring_page_q``, ``ring_slot_q``
+     - 121
+     - -43.2
+     - -25 to -32
+   * - the rest (descriptors, counters, ports, banks)
+     - 273
+     - -39.3
+     - -
+
+On ``u_fetch.g_write[0].write_data_q[146]`` the capture clock arrives 116 ps
+after the launch clock. The tree's net from ``delaybuf_26_core_clk`` at
+(92.7, 73.4) um, in the channel between bank 1's macros, drives loads at
+y = 20.5 um, below the macro row, and at (122.5, 126.6) um in the centre gap;
+its guides run down to y = 45 um, east under bank 1 and up M7 and M5 to the
+gap, and that wire alone takes 57.6 ps at the fast corner (slew 172 ps).
+
+Two probes test the cause, neither of them a change to the flow:
+
+* Clock nets allowed up to M8, where the horizontal tracks over the macros
+  are free (the specification keeps signals on M2 to M7, so this only
+  measures the cause): 701 endpoints under 0 ps, worst -21.7 ps, and
+  ``write_data_q[146]`` at +11.4 ps. Half of the misses and all of the deep
+  ones come from the clock detours.
+* Hold repair at this stage, with placement estimates for the nets it
+  changes: 3,603 hold buffers (+1.2% area) in 2 minutes bring every
+  endpoint to +5 ps. The incremental global route that follows then stops
+  on a maze-routing heap underflow (``GRT-0183`` on ``net23138``), as it did
+  inside repair on ``u_fetch.ingress_data_q[58]`` when repair kept the
+  route up to date; routing every net again after the repair ends with an
+  overflow of 6 after 30 iterations. The stage therefore still leaves hold
+  to the ECO stage on the detailed route.

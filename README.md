@@ -2,30 +2,36 @@
 
 `kv_page_gather` fetches pages of FP8 keys or values from one HBM3E pseudo-channel over AXI4, lands them at one 256-bit beat per cycle in four single-ported staging banks (eight 256x128 SRAMs), and streams each page to every query tile that needs it over eight credit-based egress ports. A tile can read a page while it is still arriving, because every beat has its own ready bit, and one bank read serves every port waiting on that beat. The block runs at 1.0 GHz at the slow corner (0.63 V, 100 C) on ASAP7, with AHB-Lite registers on a 400 MHz fabric clock. It also carries the softmax block's 576-bit score bus across from west to east through three flop stages.
 
-![Placed layout](runs/trial/placed.png)
+![Routed layout](runs/layout.png)
 
-The picture is the placed design of run place-2 (before the score crossing and grid changes): the eight SRAMs along the north edge, the scheduler and tracker in and below the centre gap, and the egress port registers along the south edge (see `runs/trial/README.rst`).
+The picture is the final GDS of run pass-2n, metals M3 to M7 (M2 and the top's grid on M8 and M9 left out): the eight SRAMs along the north edge with the score bus and bank write data crossing them on M6, the centre gap and the channels between the banks, and the scheduler, tracker and egress port registers below (`flow/reports/layout_picture.py`).
 
 ## Status
 
-The design is **not signed off**, and no full `signoff` run has been made yet. The RTL is frozen, and with it the outline: a 293.76 x 146.88 um die (43,147 um2) at 46.3% starting utilization (`flow/outline.mk`). RTL, testbench, reference and protocol models, constraints and the flow through global routing are in place, and CI passes. The global route of the whole design now ends with no overflow (run grt-1), but clock nets that cross banks 0 and 1 take long detours below the macro row, and with global-route parasitics their registers miss hold (first pass: about 2,200 endpoints, to -123 ps; with the ingress registers placed at their SRAM pins' heights, to -70 ps on bank 0's write registers). Detailed routing, GDS, the hand-off views and a full `signoff` run are the next work. Every open item is listed in `signoff/pending`. The figures below are from the runs listed in `runs/README.rst` of the frozen RTL.
+The design is **not signed off**. The first full `make signoff` has run from a clean checkout to GDS and through `signoff` in both modes at SS, TT and FF, with DRC, LVS, power and IR (run pass-2, commit 2a2ff27; `runs/signoff.rst`). Its netlist could not be read by Yosys (148 nets named like cells); with that fixed by a scripted stage after the detailed route, the same layout (run pass-2n) passes every check but three: hold misses at every corner (worst -50.7 ps, 813 endpoints at FF), the clock slew and port skew of registers behind clock nets that detour round banks 0 and 1, and 367 pins over the 0.32 ns slew limit at SS. Setup is met in both modes at every corner (+8.6 ps at SS). The RTL is frozen, and with it the outline: a 293.76 x 146.88 um die (43,147 um2) at 46.3% starting utilization (`flow/outline.mk`). Every open item is listed in `signoff/pending`. The figures below are from the runs listed in `runs/README.rst`.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Setup WNS after placement at least +120 ps | +127.5 ps (func) | place-6 |
-| Setup WNS after CTS at least +80 ps | +90.2 ps (func) | cts-9 |
-| Hold after CTS, both corners | +2.7 ps fast, +5.6 ps slow; -70.2 ps fast with global-route parasitics (probe) | cts-9 |
-| Setup WNS after global route at least +40 ps | not measured: hold repair stalled | grt-1 |
-| Global route overflow | 0 after 16 extra iterations | grt-1 |
-| Setup and hold at sign-off, SS with OCV, hold also at FF | not run | |
-| Ingress rate at least 0.99 beats a cycle | 1.00 | bench, test=workload |
-| Egress rate at least 0.99 beats a cycle | 1.00 | bench, test=workload |
-| Latency at most 7 cycles | 7 | bench, test=latency |
-| Starting utilization 46%, 2:1 outline | 46.3%, 293.76 x 146.88 um | place-5 |
-| SLVT at most 28% of cells | 0.6% | place-5 |
-| Static IR at most 2.5% per rail | 1.49% VDD, 1.56% VSS on the flow's grid (estimate) | trial IR on place-3 |
-| Release loop, ack register to slot-free register in one cycle | one cycle, +180 ps slack | release_loop check on place-1 |
-| RC correlation within 30 ps, wire capacitance within 5% | not run (needs a routed database) | |
+| Setup WNS after placement at least +120 ps | +127.5 ps (func) | place-6 (pass-2) |
+| Setup WNS after CTS at least +80 ps | +90.2 ps (func) | cts-9 (pass-2) |
+| Hold after CTS, both corners | +2.7 ps fast, +5.6 ps slow | cts-9 (pass-2) |
+| Setup WNS after global route at least +40 ps | +30.2 ps (func): missed | grt-2 (pass-2) |
+| Global route overflow | 0 after 9 extra iterations | grt-2 (pass-2) |
+| Detailed route | 0 violations after 7 passes, 1.008 m of wire | pass-2 |
+| Setup at sign-off, both modes, SS, TT, FF | met: +8.6 ps func at SS | signoff, pass-2n |
+| Hold at sign-off, both modes, SS, TT, FF | missed: -50.7 ps at FF (813 endpoints), -49.2 ps at TT (300), -44.6 ps at SS (144) | signoff, pass-2n |
+| Clock slew and port skew (sign-off's limits) | missed: 172.5 ps on 29 clock pins at TT (60 ps), 60.4 ps port skew on 25 registers at SS (50 ps) | signoff, pass-2n |
+| Slew limit 0.32 ns | missed: 367 pins at SS, worst 0.424 ns | signoff, pass-2n |
+| DRC, LVS, routing, antenna | pass (the kit has no LVS deck or antenna rules; see `runs/signoff.rst`) | signoff, pass-2n |
+| Ingress rate at least 0.99 beats a cycle | 1.00 | signoff bench, pass-2n |
+| Egress rate at least 0.99 beats a cycle | 1.00 | signoff bench, pass-2n |
+| Latency at most 7 cycles | 7 | signoff bench, pass-2n |
+| Starting utilization 46%, 2:1 outline | 46.32%, 293.76 x 146.88 um | utilization check, pass-2n |
+| SLVT at most 28% of cells | 0.86% | slvt_share check, pass-2n |
+| Static IR at most 2.5% per rail | 1.81% VDD, 1.70% VSS from the bump feed points | signoff ir, pass-2n |
+| Power | 105.8 mW at TT on the workload, 56.2 mW of it the SRAMs' stated figure (estimate) | signoff power, pass-2n |
+| Release loop, ack register to slot-free register in one cycle | one cycle, +252.3 ps slack | release_loop check, pass-2n |
+| RC correlation within 30 ps, wire capacitance within 5% | missed: placement estimate 105.4 ps off, wire capacitance -19.5% | rc_correlation check, pass-2 |
 
 ## Tools
 
@@ -74,4 +80,5 @@ make own-checks               # the project's own checks on the final database
 - The locked limits give `hresetn` no port budget, although the interface releases it synchronously to `hclk` within the AHB-Lite budget. `signoff/kv_page_gather.toml` adds the 1.0 ns entry, and `signoff/pending` lists the point.
 - The specification's figures that rest on the SRAM views (the 218 ps read, the 50 ps hold, 4 mW a macro) are estimates, because the macros have typical-only timing and no characterized power.
 - Two clock gates take their enables from the R channel inputs (`u_fetch.u_ingress_gate` and `u_fetch.u_error_gate`), unlike the specification's rule that a gate's enable comes from a register or one gate after one. Timing meets, but the error gate's enable was the worst path after the tree in cts-8 (+63.2 ps), so registering the response ahead of it is the first RTL change that a report would justify.
-- Clock nets that cross banks 0 and 1 detour below the macro row in the global route, because M6 there carries the score bus and the bank write data; the registers behind them miss hold by up to 150 ps with global-route parasitics.
+- Clock nets that cross banks 0 and 1 detour below the macro row in the global route, because M6 there carries the score bus and the bank write data. At sign-off the registers behind them miss hold by up to 50.7 ps, 29 of their clock pins reach 172.5 ps of slew and 25 port registers sit 60 ps from the mean arrival (run pass-2n). A global-route probe with the clock nets allowed on M8, which the specification does not allow, halved the hold misses and took the worst from -70.2 to -21.7 ps, so the clock nets' tracks are the cause. Hold, slew and clock repair after the detailed route are not in the flow yet (`runs/route.rst`).
+- `make signoff` builds, routes and signs off from a clean checkout, but the run recorded from commit 2a2ff27 predates the net-name stage, the crossing entries and the scan shift check; pass-2n applied the first to pass-2's route and the sign-off run of the second to its netlist. A clean rebuild of the present commit has not been run.
