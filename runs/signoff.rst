@@ -158,6 +158,41 @@ crossings,structure`` on the same netlist gave::
            fail pending/*: nothing fails under the pending row kv_page_gather:crossings: remove the row
            note: listed with a reason, and not verified: other/hresetn, other/core_rst_n
 
+The own checks of commit 75dfe63 on pass-2n (``make own-checks``)::
+
+   CHECK xstate PASS 22308 samples, none unknown
+   CHECK slvt_share PASS 0.86% SLVT (672 of 78128 cells, instances counted), limit 28.0%
+   CHECK utilization PASS core 289.44 x 142.56 um (41262.6 um2), die 293.76 x 146.88 um, starting utilization 46.32%
+   CHECK stage_margins FAIL grt WNS +30.2 ps is under its +40 ps margin (place +127.5 ps, cts +90.2 ps, grt +30.2 ps, signoff +8.6 ps)
+   CHECK release_loop PASS 40 ack registers of 8 ports reach the slot-free registers in one cycle, worst slack 252.3 ps
+   CHECK rc_correlation FAIL placement: 347 endpoints differ by more than 30 ps, placement: wire capacitance is -19.53% off, limit 5%; placement estimate: 500 worst endpoints within 105.3 ps, wire capacitance -19.53%
+   CHECK clock_slew PASS not applicable, .../constraints/kv_page_gather.sdc sets no clock-path slew limit
+   CHECK rc_fit FAIL missing .../flow/rc_fit.tcl; 6 layers and 6 cuts fitted to 79846 nets, C R2 0.984, R R2 1.000
+   CHECK scan_shift PASS 16 chains shifted on 6_final.v
+
+The clock slew check has nothing to hold: the SDC sets no clock-path slew
+limit, and the limit that sign-off's clocks check applies (60 ps) is its
+own. ``make rc-fit`` then wrote ``flow/rc_fit.tcl`` from this route and its
+sign-off extraction::
+
+   rc_fit: capacitance fit R2 0.9837, total +0.49%
+   rc_fit: resistance fit R2 1.0000, total +0.07%
+   rc_fit: set_wire_rc -signal -resistance 3.59370e-02 -capacitance 1.94331e-01
+   rc_fit: set_wire_rc -clock -resistance 4.80084e-02 -capacitance 1.72328e-01
+   CHECK rc_fit PASS 6 layers and 6 cuts fitted to 79846 nets, C R2 0.984, R R2 1.000
+
+The fitted signal wire capacitance is 12% above the platform's
+(0.194 against 0.173 fF/um), which is most of the -19.5% that the
+correlation check found. ``flow/rc.tcl`` now sources the fit, so every stage
+of the next pass estimates with it; no pass has run with it yet. On the
+pass-2n route, with the fit in ``flow/rc.tcl``::
+
+   CHECK rc_fit PASS 6 layers and 6 cuts fitted to 79846 nets, C R2 0.984, R R2 1.000, flow/rc_fit.tcl within 5%
+   CHECK rc_correlation FAIL placement: 147 endpoints differ by more than 30 ps, placement: wire capacitance is -9.89% off, limit 5%; placement estimate: 500 worst endpoints within 61.2 ps, wire capacitance -9.89%
+
+The placement estimate is Steiner length and cannot see the detours that
+the global route takes over and round the macro row, which is what is left.
+
 What is left is hold, clock slew and port skew, and data slew; all three
 rows stay in ``signoff/pending`` with these figures. The worst setup and
 hold path of each mode and corner is in ``worst-paths.txt`` (written by

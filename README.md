@@ -31,7 +31,7 @@ The design is **not signed off**. The first full `make signoff` has run from a c
 | Static IR at most 2.5% per rail | 1.81% VDD, 1.70% VSS from the bump feed points | signoff ir, pass-2n |
 | Power | 105.8 mW at TT on the workload, 56.2 mW of it the SRAMs' stated figure (estimate) | signoff power, pass-2n |
 | Release loop, ack register to slot-free register in one cycle | one cycle, +252.3 ps slack | release_loop check, pass-2n |
-| RC correlation within 30 ps, wire capacitance within 5% | missed: placement estimate 105.4 ps off, wire capacitance -19.5% | rc_correlation check, pass-2 |
+| RC correlation within 30 ps, wire capacitance within 5% | missed: 61.2 ps and -9.9% wire capacitance with the fitted RC (105.3 ps and -19.5% before the fit) | rc_correlation check, pass-2n |
 
 ## Tools
 
@@ -72,6 +72,7 @@ make ci                       # what CI runs
 make model-check              # the Python reference model's scenarios
 make model                    # the Murphi models (about 17 minutes)
 make own-checks               # the project's own checks on the final database
+make rc-fit                   # refit flow/rc_fit.tcl, the flow's layer RC, to the final route's sign-off extraction
 ```
 
 ## Known weaknesses
