@@ -136,3 +136,32 @@ Two probes test the cause, neither of them a change to the flow:
   route up to date; routing every net again after the repair ends with an
   overflow of 6 after 30 iterations. The stage therefore still leaves hold
   to the ECO stage on the detailed route.
+
+Repair after the detailed route (ECO), first tries
+---------------------------------------------------
+
+Pass-2's detailed route was copied into a build folder of its own for an ECO
+script (``route_eco.tcl``, not part of the flow yet): extract with the
+kit's rules, read the view at both corners, repair slew, hold with the hold
+buffers and setup by sizing, legalize only the new and resized cells, route
+the changed nets globally in incremental mode, then in detail. On the
+extracted route it started from the same hold as sign-off and ended every
+repair::
+
+   5_2_route_drt: func setup WNS 8.6 ps, TNS 0.0 ps at the slow corner; hold WNS -50.7 ps at the fast corner, -44.6 ps at the slow, TNS -15220.7 ps
+   [INFO RSZ-0034] Found 86 slew violations.
+   [INFO RSZ-0038] Inserted 70 buffers in 86 nets.
+   [INFO RSZ-0046] Found 1859 endpoints with hold violations.
+       final |       0 |     938 |            0 |    +1.1% |   5.000 |   0.000 | g_port[1].u_port.egress_data[110]$_DFF_P_/SI
+   [INFO RSZ-0098] No setup violations found
+   route_eco: 3369 new or resized cells
+
+Routing only the 6,129 changed nets in detail (wires taken off the 2,768 that
+had any) did not work: the new cells sit under the old wires, and a third
+of the way into the router's first pass it counted 1,410,584 violations at
+39 GB, so it was stopped before it took the machine's memory. A second
+try that took the wires off every net before the incremental global route
+made that route reroute every net, and was stopped too. The third try,
+running when this was written, routes the changed nets globally first and
+then takes the wires off every net, keeping the guides, and routes the
+block again in detail.

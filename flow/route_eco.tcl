@@ -1,0 +1,129 @@
+# ECO on the detailed route: slew, hold, then setup, on extracted parasitics
+#
+# Reads 5_2_route_drt.odb (the detailed route as the router left it) and writes 5_2_route.odb,
+# from which the flow goes on to the filler cells. One round: extract, repair slew and
+# capacitance, repair hold with the hold buffers at every corner, repair setup by sizing only,
+# legalize the new and resized cells with every other cell locked, route the changed nets again
+# globally, route the whole block again in detail from the guides, and report.
+#
+# Not yet called by flow.mk: it is being proven on pass-2's route (runs/route.rst), and joins the
+# route recipe, in place of route_names.tcl, once a sign-off run has passed through it.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route_drt.odb 5_1_grt.sdc
+set flow_dir $::env(FLOW_DIR)
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+set block [ord::get_db_block]
+
+# Keep net names apart from cell names, which the written netlist needs
+source $flow_dir/net_names.tcl
+rename_nets_apart_from_cells
+
+# Read the constraints again against the built tree, as after the tree
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+source $flow_dir/fastroute.tcl
+
+# Extract the route and give each corner the same extracted view
+proc eco_extract {tag} {
+  global results
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $results/5_2_route_$tag.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $results/5_2_route_$tag.spef
+  }
+}
+
+source $flow_dir/stage_report.tcl
+
+eco_extract before
+report_stage 5_2_route_drt
+
+# Nets that the repair changes get placement estimates; every other net keeps its extracted view
+est::set_parasitics_src placement
+
+# Remember every cell's master and place
+set before_inst [dict create]
+foreach inst [$block getInsts] {
+  set bbox [$inst getBBox]
+  dict set before_inst [$inst getName] [list [[$inst getMaster] getName] [$bbox xMin] [$bbox yMin] [$inst getOrient]]
+}
+
+# Repair inside an incremental global route, so that the changed nets get new guides
+global_route -start_incremental
+
+# Slew and capacitance first, since the extracted wires are longer than the estimates were
+repair_design -verbose
+
+# Hold with the hold buffers only, at every corner, with scan_enable free so that shift gets it too
+source $flow_dir/hold_repair.tcl
+
+# Setup by sizing and pin swaps only, with scan_enable held at 0 as in the earlier stages, so that no new
+# buffer lands in the routed nets
+unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+set_dont_use $::env(DONT_USE_CELLS)
+set_case_analysis 0 [get_ports scan_enable]
+repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
+unset_case_analysis [get_ports scan_enable]
+
+# Legalize the new and resized cells only
+set changed_insts {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before_inst $name]} {
+    lappend changed_insts $inst
+    continue
+  }
+  if {[lindex [dict get $before_inst $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed_insts $inst
+  }
+}
+puts "route_eco: [llength $changed_insts] new or resized cells"
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed_insts $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# The incremental route can stop on a maze-routing heap underflow (GRT-0183), as it did on a
+# global-route probe of this block; the changed nets are then routed again with all others
+if {[catch {global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt} message]} {
+  puts "route_eco: incremental global route failed ($message), routing every net globally again"
+  global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $reports/congestion_eco.rpt
+}
+
+# Take the wires off every signal net, keeping the guides. Routing only the changed nets in
+# detail (6,129 nets, wires taken off 2,768 of them, after a round of 3,300 cells) left the
+# router at 1.4 million violations and 39 GB a third of the way into its first pass, because
+# the new cells sit under the old wires; the whole route is therefore done again.
+# This comes after the incremental global route, which would otherwise route every net again.
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "route_eco: wires taken off $destroyed nets"
+
+# Route the block in detail, with the flow's own settings
+set drt_args [list -output_drc $reports/5_route_eco_drc.rpt -output_maze $results/maze_eco.log -verbose 1]
+if {[env_var_exists_and_non_empty OR_SEED]} {
+  lappend drt_args -or_seed $::env(OR_SEED)
+}
+detailed_route {*}$drt_args
+
+eco_extract after
+report_stage 5_2_route_eco
+write_db $results/5_2_route.odb
