@@ -17,8 +17,8 @@ Seen to fail on pass-2n's final database and netlist (commit 3fd94c0)::
    == bad-rc_correlation (the estimate's wire RC tripled)
    CHECK rc_correlation FAIL placement: 500 endpoints differ by more than 30 ps, placement: wire capacitance is +132.16% off, limit 5%; placement estimate: 500 worst endpoints within 927.5 ps, wire capacitance +132.16%
 
-Seen to fail earlier, on the placed database of the frozen RTL's first
-placement (the final database did not exist yet)::
+Seen to fail earlier, on a copy of the synthesized, floorplanned and placed
+databases of an earlier run (the final database did not exist yet)::
 
    == xstate            (the reset of the egress slot register deleted)
    CHECK xstate FAIL 3984 unknown samples, the first egress0_slot at 2.500 ns
