@@ -43,7 +43,7 @@ The project needs the installed `signoff` command, which is its sign-off: only S
 .ci/run
 ```
 
-It runs `make ci`: `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its checks (unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies), `signoff run --early` on the placed database, and the floorplan and scan check. From a clean clone of commit 0b25996 it passed in 35 minutes on 8 threads, while a detailed route shared the machine, so CI runs over its 20-minute aim.
+It runs `make ci`: `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its checks (unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies), `signoff run --early` on the placed database, and the floorplan and scan check. From a clean clone of commit 3fd94c0 (the first with the fitted RC in the estimates) it passed in 30 minutes on 8 threads, while a detailed route shared the machine, so CI runs over its 20-minute aim.
 
 ## Layout of the repository
 
@@ -55,7 +55,7 @@ It runs `make ci`: `signoff run --only lock,design,bench,coverage,mutants`, the 
 | `model/` | cycle-level Python reference model (`make model-check`) |
 | `murphi/` | protocol models of the slot life cycle and the scheduler pipeline (`make model`) |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | ORFS settings and the project's hooks: technology set-up, floorplan, pins, grid, scan, placement |
+| `flow/` | ORFS settings and the project's hooks: technology set-up, floorplan, pins, grid, scan, placement, clock tree, routing, net names after the route, the fitted layer RC, the ECO script (not yet in the flow) and the report generators |
 | `scripts/` | CI checks and the project's own sign-off checks |
 | `signoff/` | sign-off configuration, locked limits and the list of open items |
 | `doc/` | specification, interface, design review and integration notes |
