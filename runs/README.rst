@@ -200,6 +200,15 @@ decided.
      - deck passes
      - 10,418 (sign-off's cell area)
      - `signoff.rst`_
+   * - eco-3
+     - ECO on pass-2's route: slew, hold and setup repair, block routed again in detail (database lost)
+     - +16.5 (kit's extraction)
+     - 0
+     - -4.2 fast (2 endpoints), +10.8 slow (kit's extraction)
+     - -
+     - 0 router violations after 10 passes
+     - 81,497 cells, 53.1%
+     - `route.rst`_
 
 .. _trial-synthesis.rst: trial-synthesis.rst
 .. _clock-tree.rst: clock-tree.rst

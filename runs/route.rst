@@ -161,7 +161,34 @@ had any) did not work: the new cells sit under the old wires, and a third
 of the way into the router's first pass it counted 1,410,584 violations at
 39 GB, so it was stopped before it took the machine's memory. A second
 try that took the wires off every net before the incremental global route
-made that route reroute every net, and was stopped too. The third try,
-running when this was written, routes the changed nets globally first and
-then takes the wires off every net, keeping the guides, and routes the
-block again in detail.
+made that route reroute every net, and was stopped too. The third try (eco-3)
+routes the changed nets globally first, then takes the wires off every
+net, keeping the guides, and routes the block again in detail. The
+detailed route converged in 10 passes in 1 h 38 min (peak 36.6 GB), and
+on the kit's extraction hold was all but closed::
+
+   [INFO DRT-0199]   Number of violations = 30162.
+   [INFO DRT-0199]   Number of violations = 6300.
+   [INFO DRT-0199]   Number of violations = 5257.
+   [INFO DRT-0199]   Number of violations = 260.
+   [INFO DRT-0199]   Number of violations = 122.
+   [INFO DRT-0199]   Number of violations = 57.
+   [INFO DRT-0199]   Number of violations = 7.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 0.
+   5_2_route_eco: func setup WNS 16.5 ps, TNS 0.0 ps at the slow corner; hold WNS -4.2 ps at the fast corner, 10.8 ps at the slow, TNS -7.2 ps
+   5_2_route_eco: 81497 cells and macros, 21902.5 um2, 53.1% of the core
+
+Two endpoints were left under 0 ps at the fast corner
+(``g_port[0].u_port.egress_data[209]`` SI at -4.2 ps, ``u_score.score_out[5]``
+SI at -3.0 ps), against 1,859 before the repair, and setup improved from
++8.6 to +16.5 ps. These are the flow's figures on the kit's extraction, not
+sign-off's. The database was not written: the script was edited (comments
+only) while the run was in its detailed route, OpenROAD reads a script
+command by command, and the shifted text broke the last lines, so the run
+ended with ``invalid command name "ar_exists_and_non_empty"`` before
+``write_db``. The same script, from a copy that nothing edits, was started
+again; its route, fill, final report and a sign-off run are the next work.
+Clock slew and port skew were not repaired by this round: the tree's nets
+were routed again from the same guides.
