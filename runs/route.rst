@@ -192,3 +192,21 @@ ended with ``invalid command name "ar_exists_and_non_empty"`` before
 again; its route, fill, final report and a sign-off run are the next work.
 Clock slew and port skew were not repaired by this round: the tree's nets
 were routed again from the same guides.
+
+Where the clock slew is missed
+------------------------------
+
+An OpenSTA session on pass-2n's final database with sign-off's SS and FF
+extraction (``scan_enable`` at 0) lists the register clock pins with the
+highest slew. All of the worst are on the two descriptor entries' gated
+trees: ``u_fetch.g_desc[1].group_q[1]`` and ``group_q[2]`` at 176 ps,
+``g_desc[0].group_q[*]`` at 168 ps, then ``g_desc[1].page_q[*]`` at 91 to
+99 ps. Their tree buffers stand in the channel between bank 1's macros
+(``clkbuf_2_*_0_u_fetch.g_desc[*].entry_clock`` at x = 93 to 96 um), while
+the gates' 32 registers each lie from x = 51 um (the channel of bank 0) to
+x = 132 um (the centre gap), so every leaf net crosses a macro, on the same
+crowded M6 as the detours above. The next gated trees on the list are the
+write gates of banks 0 and 2 (71 and 62 ps on their gates' clock pins).
+The remedy is in placement and the tree, not in repair: registers of one
+gate kept on one side of the macros, or a gate cloned for each side, so
+that only the tree's trunk crosses the row.
