@@ -210,3 +210,13 @@ write gates of banks 0 and 2 (71 and 62 ps on their gates' clock pins).
 The remedy is in placement and the tree, not in repair: registers of one
 gate kept on one side of the macros, or a gate cloned for each side, so
 that only the tree's trunk crosses the row.
+
+The rerun (eco-4) wrote its database. Its repair was not bit-identical to
+eco-3's (3,297 new or resized cells against 3,369), and its route converged
+to 0 violations as well::
+
+   5_2_route_eco: func setup WNS 10.6 ps, TNS 0.0 ps at the slow corner; hold WNS -4.3 ps at the fast corner, 12.7 ps at the slow, TNS -13.5 ps
+   5_2_route_eco: 81425 cells and macros, 21897.7 um2, 53.1% of the core
+
+Its filler, final report, GDS and a sign-off run had not been made when
+this was written.
