@@ -79,12 +79,9 @@ $(FLOW_RESULTS)/4_cts.odb: | flow-tech $(FLOW_RESULTS)/3_place.odb
 	$(FLOW_ORFS) DONT_USE_CELLS="$(shell cat $(FLOW_TECH_DIR)/dont_use.txt)" do-cts
 
 # Route globally, then in detail only without overflow, from the saved clock tree; then give
-# nets names apart from cells before the filler cells. FLOW_ECO=1 runs the ECO stage there
-# instead, which repairs on the extracted route and routes the changed nets again; its
-# incremental detailed route ran to 1.66 million violations and 43 GB on drt-6 and is kept
-# out of the default recipe until that is understood.
-FLOW_ECO ?= 0
-FLOW_ROUTE_FINISH = $(if $(filter 1,$(FLOW_ECO)),route_eco,route_names)
+# nets names apart from cells and extract the route (route_names.tcl), and run the ECO stage on
+# that extraction (route_eco.tcl) before the filler cells. FLOW_ECO=0 leaves the ECO stage out.
+FLOW_ECO ?= 1
 
 define FLOW_ROUTE_RECIPE
 	$(FLOW_ORFS) clean_route
@@ -92,8 +89,9 @@ define FLOW_ROUTE_RECIPE
 	QT_QPA_PLATFORM=offscreen $(FLOW_ORFS) OR_ARGS=-gui RUN_SCRIPT=$(FLOW_DIR)/grt_map.tcl RUN_LOG_NAME_STEM=5_grt_map run
 	$(FLOW_ORFS) DONT_USE_CELLS="$(shell cat $(FLOW_TECH_DIR)/dont_use.txt)" do-5_2_route
 	mv $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_drt.odb
-	$(FLOW_ORFS) DONT_USE_CELLS="$(shell cat $(FLOW_TECH_DIR)/dont_use.txt)" RUN_SCRIPT=$(FLOW_DIR)/$(FLOW_ROUTE_FINISH).tcl RUN_LOG_NAME_STEM=5_2_$(FLOW_ROUTE_FINISH) run
-	@test -f $(FLOW_RESULTS)/5_2_route.odb || { echo "route: $(FLOW_ROUTE_FINISH).tcl wrote no 5_2_route.odb"; exit 1; }
+	$(FLOW_ORFS) DONT_USE_CELLS="$(shell cat $(FLOW_TECH_DIR)/dont_use.txt)" RUN_SCRIPT=$(FLOW_DIR)/route_names.tcl RUN_LOG_NAME_STEM=5_2_route_names run
+	@test -f $(FLOW_RESULTS)/5_2_route.odb || { echo "route: route_names.tcl wrote no 5_2_route.odb"; exit 1; }
+	$(if $(filter 1,$(FLOW_ECO)),$(FLOW_ORFS) DONT_USE_CELLS="$(shell cat $(FLOW_TECH_DIR)/dont_use.txt)" RUN_SCRIPT=$(FLOW_DIR)/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco run)
 	$(FLOW_ORFS) DONT_USE_CELLS="$(shell cat $(FLOW_TECH_DIR)/dont_use.txt)" do-5_3_fillcell do-5_route do-5_route.sdc
 endef
 

@@ -1,21 +1,19 @@
 # ECO on the detailed route: slew, hold, then setup, on extracted parasitics
 #
-# Reads 5_2_route_drt.odb (the detailed route as the router left it) and writes 5_2_route.odb,
-# from which the flow goes on to the filler cells. One round: extract, repair slew and
-# capacitance, repair hold with the hold buffers at every corner, repair setup by sizing only,
-# legalize the new and resized cells with every other cell locked, route the changed nets again
-# globally, then in detail, and report. A round of up to eco_incremental_limit cells routes only
-# the nets of the changed cells again; a larger one routes the whole block again from the guides.
+# Reads 5_2_route.odb and its extraction 5_2_route_drt.spef, both written by route_names.tcl,
+# and writes 5_2_route.odb again, from which the flow goes on to the filler cells. One round:
+# repair slew and capacitance, repair hold with the hold buffers at every corner, repair setup
+# by sizing only, legalize the new and resized cells with every other cell locked, route the
+# changed nets again globally, then in detail, and report on a new extraction. A round of up to
+# eco_incremental_limit cells routes only the nets of the changed cells again; a larger one
+# routes the whole block again from the guides. The database is written before the new
+# extraction, because extract_parasitics takes the router's patches off the wires.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route_drt.odb 5_1_grt.sdc
+load_design 5_2_route.odb 5_1_grt.sdc
 set flow_dir $::env(FLOW_DIR)
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 set block [ord::get_db_block]
-
-# Keep net names apart from cell names, which the written netlist needs
-source $flow_dir/net_names.tcl
-rename_nets_apart_from_cells
 
 # Read the constraints again against the built tree, as after the tree
 set ::clock_tree_built 1
@@ -23,20 +21,12 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 source $flow_dir/fastroute.tcl
 
-# Extract the route and give each corner the same extracted view
-proc eco_extract {tag} {
-  global results
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $results/5_2_route_$tag.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $results/5_2_route_$tag.spef
-  }
+# Give each corner the route's extracted view
+foreach corner {slow fast} {
+  read_spef -corner $corner $results/5_2_route_drt.spef
 }
-
 source $flow_dir/stage_report.tcl
-
-eco_extract before
-report_stage 5_2_route_drt
+report_stage 5_2_route_eco_before
 
 # Nets that the repair changes get placement estimates; every other net keeps its extracted view
 est::set_parasitics_src placement
@@ -90,18 +80,9 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# The incremental route can stop on a maze-routing heap underflow (GRT-0183), as it did on a
-# global-route probe of this block; the changed nets are then routed again with all others
-if {[catch {global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt} message]} {
-  puts "route_eco: incremental global route failed ($message), routing every net globally again"
-  global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $reports/congestion_eco.rpt
-}
-
 # Take the wires off the changed cells' nets, or off every signal net for a large round,
 # keeping the guides. Routing only the changed nets after a round of 3,300 cells (6,129 nets)
-# left the router at 1.4 million violations and 39 GB a third of the way into its first pass,
-# because the new cells sat under the old wires. This comes after the incremental global route,
-# which would otherwise route every net again.
+# left the router at 1.4 million violations and 39 GB a third of the way into its first pass.
 set eco_incremental_limit 400
 set incremental [expr {[llength $changed_insts] <= $eco_incremental_limit}]
 set touched {}
@@ -134,6 +115,33 @@ foreach net $nets {
 }
 puts "route_eco: [expr {$incremental ? {incremental route} : {full route}}], wires taken off $destroyed nets"
 
+# Route the changed nets globally. The incremental route can stop on a maze-routing heap
+# underflow (GRT-0183), as it did on a global-route probe of this block; the changed nets are
+# then routed again with all others.
+if {[catch {global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt} message]} {
+  puts "route_eco: incremental global route failed ($message), routing every net globally again"
+  global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $reports/congestion_eco.rpt
+}
+
+# Take the guides off every net that keeps its wires. The detailed router assigns tracks on
+# every guide it reads and lays them over the wires already there, which ran drt-6's round of
+# 161 cells to 1.66 million violations; without guides, a routed net stays as it is, and the
+# router's first three passes route only the nets without wires.
+if {$incremental} {
+  set kept 0
+  set to_route 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    if {[$net getWire] ne "NULL"} {
+      $net clearGuides
+      incr kept
+    } else {
+      incr to_route
+    }
+  }
+  puts "route_eco: $kept nets keep their wires, $to_route nets to route"
+}
+
 # Route in detail with the flow's own settings, unless nothing changed
 if {[llength $changed_insts]} {
   set drt_args [list -output_drc $reports/5_route_eco_drc.rpt -output_maze $results/maze_eco.log -verbose 1]
@@ -144,8 +152,17 @@ if {[llength $changed_insts]} {
     }
   }
   detailed_route {*}$drt_args
+  if {![design_is_routed]} {
+    error "route_eco: the detailed route left nets unrouted"
+  }
 }
 
-eco_extract after
-report_stage 5_2_route_eco
 write_db $results/5_2_route.odb
+
+# Time the repaired route on a new extraction
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $results/5_2_route_eco.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $results/5_2_route_eco.spef
+}
+report_stage 5_2_route_eco
