@@ -22,4 +22,17 @@ source $flow_dir/hold_repair.tcl
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_post_repair.rpt
 estimate_parasitics -global_routing
+source $flow_dir/stage_report.tcl
+report_stage 5_grt_after_hold
+
+# Repair setup once more on the new route, keeping the hold buffers. On grt-8 the hold round
+# put 1,432 buffers on input stems, and after legalization and the route the descriptor ring's
+# page bits missed setup by 46.6 ps; this round took them to +20.5 ps with hold unchanged.
+global_route -start_incremental
+set_case_analysis 0 [get_ports scan_enable]
+repair_timing -setup -setup_margin 50 -repair_tns 100 -skip_buffer_removal -verbose
+unset_case_analysis [get_ports scan_enable]
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/congestion_post_repair_setup.rpt
+estimate_parasitics -global_routing
 write_guides $::env(RESULTS_DIR)/route.guide
