@@ -1,13 +1,13 @@
-# ECO on the detailed route: slew, hold, then setup, on extracted parasitics
+# ECO on the detailed route: slew and hold on the extraction
 #
 # Reads 5_2_route.odb and its extraction 5_2_route_drt.spef, both written by route_names.tcl,
 # and writes 5_2_route.odb again, from which the flow goes on to the filler cells. One round:
-# repair slew and capacitance, repair hold with the hold buffers at every corner, repair setup
-# by sizing only, legalize the new and resized cells with every other cell locked, route the
-# changed nets again globally, then in detail, and report on a new extraction. A round of up to
-# eco_incremental_limit cells routes only the nets of the changed cells again; a larger one
-# routes the whole block again from the guides. The database is written before the new
-# extraction, because extract_parasitics takes the router's patches off the wires.
+# repair slew and hold on the extraction (eco_repair.tcl), legalize the new and resized cells
+# with every other cell locked, route the changed nets again globally, then in detail, and
+# report on a new extraction. A round of up to eco_incremental_limit cells routes only the nets
+# of the changed cells again; a larger one routes the whole block again from the guides. The
+# database is written before the new extraction, because extract_parasitics takes the router's
+# patches off the wires.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
 set flow_dir $::env(FLOW_DIR)
@@ -28,9 +28,6 @@ foreach corner {slow fast} {
 source $flow_dir/stage_report.tcl
 report_stage 5_2_route_eco_before
 
-# Nets that the repair changes get placement estimates; every other net keeps its extracted view
-est::set_parasitics_src placement
-
 # Remember every cell's master and place
 set before_inst [dict create]
 foreach inst [$block getInsts] {
@@ -41,19 +38,15 @@ foreach inst [$block getInsts] {
 # Repair inside an incremental global route, so that the changed nets get new guides
 global_route -start_incremental
 
-# Slew and capacitance first, since the extracted wires are longer than the estimates were
-repair_design -verbose
-
-# Hold with the hold buffers only, at every corner, with scan_enable free so that shift gets it too
-source $flow_dir/hold_repair.tcl
-
-# Setup by sizing and pin swaps only, with scan_enable held at 0 as in the earlier stages, so that no new
-# buffer lands in the routed nets
-unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
-set_dont_use $::env(DONT_USE_CELLS)
-set_case_analysis 0 [get_ports scan_enable]
-repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
-unset_case_analysis [get_ports scan_enable]
+# Slew first, then hold with the hold buffers, both on the extraction, with scan_enable free
+# so that shift gets hold repair too. The route's setup slack is left as it stands; a hold
+# buffer goes only where the endpoint's setup slack has room for it.
+source $flow_dir/eco_repair.tcl
+est::set_parasitics_src placement
+set hold_cell [lindex [exec cat $::env(FLOW_TECH_DIR)/hold_buffers.txt] 0]
+eco_repair_slew $reports/5_2_route_eco_slew.rpt BUFx6f_ASAP7_75t_L 30.0 8
+eco_repair_hold $hold_cell $::env(HOLD_SLACK_MARGIN) 40.0
+report_check_types -max_slew -max_capacitance -violators > $reports/5_2_route_eco_limits.rpt
 
 # Legalize the new and resized cells only
 set changed_insts {}
@@ -84,6 +77,7 @@ foreach inst $locked {
 # keeping the guides. Routing only the changed nets after a round of 3,300 cells (6,129 nets)
 # left the router at 1.4 million violations and 39 GB a third of the way into its first pass.
 set eco_incremental_limit 400
+set eco_neighbour_reach 1.0
 set incremental [expr {[llength $changed_insts] <= $eco_incremental_limit}]
 set touched {}
 if {$incremental} {
@@ -91,6 +85,18 @@ if {$incremental} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  # Take the wires off the signal nets of the cells beside each changed cell too. Their pins
+  # lose access points when a new cell lands next to them, and the router then stops with
+  # DRT-1231 on a net it must repair but was not given to route (drt-6's round of 161 cells
+  # stopped so on a scan enable pin).
+  foreach inst [eco_neighbours $changed_insts $eco_neighbour_reach] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && ![$net isSpecial]} {
         dict set touched [$net getName] $net
       }
     }
@@ -151,7 +157,27 @@ if {[llength $changed_insts]} {
       lappend drt_args $flag $::env($variable)
     }
   }
-  detailed_route {*}$drt_args
+  # Route again, up to twice, after taking the wires off the nets of any pin that the router
+  # finds without an access point
+  set log_file [file join $::env(LOG_DIR) 5_2_route_eco.log]
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route {*}$drt_args} message]} {
+      break
+    }
+    set stuck [eco_pins_without_access $log_file]
+    if {$attempt > 2 || ![string match "*DRT-1231*" $message] || ![llength $stuck]} {
+      error "route_eco: detailed route failed: $message"
+    }
+    foreach name $stuck {
+      set iterm [eco_iterm $name]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+      set wire [[$iterm getNet] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    puts "route_eco: [llength $stuck] pins without access points, their nets' wires taken off, routing again"
+  }
   if {![design_is_routed]} {
     error "route_eco: the detailed route left nets unrouted"
   }

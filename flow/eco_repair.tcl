@@ -1,0 +1,242 @@
+# ECO repair on the extraction
+#
+# Slew and hold repair for the ECO stage, read from the extracted parasitics as they stand. The
+# resizer's repair_design and repair_timing estimate every net again from placement before they
+# start, so on drt-6 they saw 8 slew misses where the extraction had 56; these procedures change
+# only the nets that the extraction shows over a limit, and the changed nets take placement
+# estimates while every other net keeps its extracted view.
+
+# Instance pin by the timer's name of it. The database keeps the brackets of the flat names
+# escaped, so the name is looked up in the timer and taken across.
+proc eco_iterm {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    return "NULL"
+  }
+  return [sta::sta_to_db_pin $pin]
+}
+
+# Pins over the slew limit at either corner, from the checker's own report
+proc eco_slew_pins {report} {
+  report_check_types -max_slew -violators > $report
+  set channel [open $report]
+  set pins {}
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      if {$name ni $pins} {
+        lappend pins $name
+      }
+    }
+  }
+  close $channel
+  return $pins
+}
+
+# Next stronger cell of the same function and threshold, or nothing
+proc eco_stronger_master {master} {
+  set name [$master getName]
+  if {![regexp {^(.+?)x([0-9]+)(p[0-9]+)?(f?)(_ASAP7_75t_[A-Z]+)$} $name -> function whole fraction suffix library]} {
+    return ""
+  }
+  set strength [expr {$whole + ($fraction eq "" ? 0.0 : double("0.[string range $fraction 1 end]"))}]
+  set best ""
+  set best_strength 1e9
+  foreach lib_cell [get_lib_cells -quiet */${function}x*${library}] {
+    set candidate [get_name $lib_cell]
+    if {[get_property $lib_cell dont_use]} continue
+    if {![regexp {^(.+?)x([0-9]+)(p[0-9]+)?(f?)(_ASAP7_75t_[A-Z]+)$} $candidate -> other_function other_whole other_fraction]} continue
+    if {$other_function ne $function} continue
+    set other [expr {$other_whole + ($other_fraction eq "" ? 0.0 : double("0.[string range $other_fraction 1 end]"))}]
+    if {$other > $strength && $other < $best_strength} {
+      set best $candidate
+      set best_strength $other
+    }
+  }
+  if {$best eq ""} {
+    return ""
+  }
+  return [[ord::get_db] findMaster $best]
+}
+
+# Centre of a list of instance pins, in um
+proc eco_centre {iterms} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set x_sum 0.0
+  set y_sum 0.0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    set x_sum [expr {$x_sum + $x}]
+    set y_sum [expr {$y_sum + $y}]
+  }
+  return [list [expr {$x_sum / [llength $iterms] / $dbu}] [expr {$y_sum / [llength $iterms] / $dbu}]]
+}
+
+# Repair each net with a load over the slew limit. Its driver is made stronger; a net with
+# split_loads or more loads over the limit gets a buffer for each half of its loads, split
+# along the longer side; a net whose loads over the limit lie more than repeater_reach um
+# from the driver gets a repeater halfway to them.
+proc eco_repair_slew {report repeater_cell repeater_reach split_loads} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set pins [eco_slew_pins $report]
+  set nets [dict create]
+  foreach name $pins {
+    set iterm [eco_iterm $name]
+    if {$iterm eq "NULL" || ![$iterm isInputSignal]} {
+      puts "eco: slew at $name left, not a cell input"
+      continue
+    }
+    set net [$iterm getNet]
+    dict lappend nets [$net getName] $iterm
+  }
+  set resized 0
+  set buffers 0
+  dict for {net_name over} $nets {
+    set net [$block findNet $net_name]
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      set inst [$driver getInst]
+      set master [eco_stronger_master [$inst getMaster]]
+      if {$master ne ""} {
+        $inst swapMaster $master
+        incr resized
+      }
+      lassign [$driver getAvgXY] found driver_x driver_y
+    } else {
+      set bterm [lindex [$net getBTerms] 0]
+      lassign [$bterm getFirstPinLocation] found driver_x driver_y
+    }
+    set driver_x [expr {double($driver_x) / $dbu}]
+    set driver_y [expr {double($driver_y) / $dbu}]
+    lassign [eco_centre $over] load_x load_y
+    set distance [expr {abs($load_x - $driver_x) + abs($load_y - $driver_y)}]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $over] >= $split_loads} {
+      set xs [lmap iterm $loads {lindex [$iterm getAvgXY] 1}]
+      set ys [lmap iterm $loads {lindex [$iterm getAvgXY] 2}]
+      set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+      set keyed [lmap iterm $loads {list $iterm [lindex [$iterm getAvgXY] $axis]}]
+      set sorted [lmap entry [lsort -real -index 1 $keyed] {lindex $entry 0}]
+      set half [expr {[llength $sorted] / 2}]
+      set groups [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+      set locations [lmap group $groups {eco_centre $group}]
+    } elseif {$distance > $repeater_reach} {
+      set groups [list $over]
+      set locations [list [list [expr {($load_x + $driver_x) / 2.0}] [expr {($load_y + $driver_y) / 2.0}]]]
+    } else {
+      set groups {}
+      set locations {}
+    }
+    foreach group $groups location $locations {
+      insert_buffer -buffer_cell $repeater_cell -net $net_name -load_pins [lmap iterm $group {get_pins [$iterm getName]}] \
+        -location $location -buffer_name eco_slew -net_name eco_slew_net
+      incr buffers
+    }
+    puts [format "eco: slew on %s, %d of %d loads over the limit, %.1f um from the driver, %d buffers" \
+      $net_name [llength $over] [llength $loads] $distance [llength $groups]]
+  }
+  puts "eco: slew repair, [llength $pins] pins over the limit on [dict size $nets] nets, $resized drivers made stronger, $buffers buffers"
+  puts "eco: [sta::max_slew_violation_count] pins over the slew limit after the repair, new nets on placement estimates"
+  return [expr {$resized + $buffers}]
+}
+
+# Repair hold at both corners with a hold buffer in front of each endpoint under the margin,
+# where the endpoint's setup slack leaves room for it, in up to three rounds
+proc eco_repair_hold {hold_cell margin_ps setup_room_ps} {
+  set block [ord::get_db_block]
+  set added 0
+  set skipped {}
+  for {set round 1} {$round <= 3} {incr round} {
+    # Take the endpoints' names first, since a netlist change ends the paths found
+    set names {}
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
+      -slack_max [expr {$margin_ps}]] {
+      lappend names [get_full_name [get_property $path_end endpoint]]
+    }
+    set fixed 0
+    foreach pin_name $names {
+      set pin [get_pins $pin_name]
+      if {$pin_name in $skipped} continue
+      if {[get_property $pin direction] ne "input"} continue
+      set setup [get_property $pin slack_max]
+      if {$setup ne "INF" && $setup < $setup_room_ps} {
+        lappend skipped $pin_name
+        puts [format "eco: hold at %s left, setup slack %.1f ps" $pin_name $setup]
+        continue
+      }
+      set iterm [eco_iterm $pin_name]
+      if {$iterm eq "NULL"} continue
+      set net [$iterm getNet]
+      lassign [$iterm getAvgXY] found x y
+      set dbu [$block getDbUnitsPerMicron]
+      insert_buffer -buffer_cell $hold_cell -net [$net getName] -load_pins [list $pin] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name eco_hold -net_name eco_hold_net
+      incr fixed
+    }
+    incr added $fixed
+    puts "eco: hold round $round, [llength $names] endpoints under $margin_ps ps at either corner, $fixed hold buffers"
+    if {$fixed == 0} {
+      break
+    }
+  }
+  puts "eco: hold repair, $added hold buffers, [llength $skipped] endpoints left for lack of setup slack"
+  return $added
+}
+
+# Cells whose outline lies within reach um of a changed cell's, from a grid of cell outlines
+proc eco_neighbours {changed reach} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set step [expr {int(5.0 * $dbu)}]
+  set margin [expr {int($reach * $dbu)}]
+  set grid [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isFiller]} continue
+    set box [$inst getBBox]
+    for {set i [expr {[$box xMin] / $step}]} {$i <= [$box xMax] / $step} {incr i} {
+      for {set j [expr {[$box yMin] / $step}]} {$j <= [$box yMax] / $step} {incr j} {
+        dict lappend grid $i,$j $inst
+      }
+    }
+  }
+  set found [dict create]
+  foreach inst $changed {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $margin}]
+    set x1 [expr {[$box xMax] + $margin}]
+    set y0 [expr {[$box yMin] - $margin}]
+    set y1 [expr {[$box yMax] + $margin}]
+    for {set i [expr {$x0 / $step}]} {$i <= $x1 / $step} {incr i} {
+      for {set j [expr {$y0 / $step}]} {$j <= $y1 / $step} {incr j} {
+        if {![dict exists $grid $i,$j]} continue
+        foreach other [dict get $grid $i,$j] {
+          set other_box [$other getBBox]
+          if {[$other_box xMax] >= $x0 && [$other_box xMin] <= $x1 && [$other_box yMax] >= $y0 && [$other_box yMin] <= $y1} {
+            dict set found [$other getName] $other
+          }
+        }
+      }
+    }
+  }
+  puts "eco: [dict size $found] cells within $reach um of [llength $changed] changed cells"
+  return [dict values $found]
+}
+
+# Pins that the detailed router reported without an access point, from the stage's log
+proc eco_pins_without_access {log_file} {
+  set pins {}
+  if {![file exists $log_file]} {
+    return $pins
+  }
+  set channel [open $log_file]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> name]} {
+      set name [string map {"\\" ""} $name]
+      if {$name ni $pins} {
+        lappend pins $name
+      }
+    }
+  }
+  close $channel
+  return $pins
+}
