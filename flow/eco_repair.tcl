@@ -183,12 +183,13 @@ proc eco_repair_hold {hold_cell margin_ps setup_room_ps} {
   return $added
 }
 
-# Cells whose outline lies within reach um of a changed cell's, from a grid of cell outlines
-proc eco_neighbours {changed reach} {
+# Cells whose outline lies within reach_x um of a changed cell's along its row, or touches it
+# from the next row, from a grid of cell outlines
+proc eco_neighbours {changed reach_x} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set step [expr {int(5.0 * $dbu)}]
-  set margin [expr {int($reach * $dbu)}]
+  set margin [expr {int($reach_x * $dbu)}]
   set grid [dict create]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isFiller]} continue
@@ -204,8 +205,8 @@ proc eco_neighbours {changed reach} {
     set box [$inst getBBox]
     set x0 [expr {[$box xMin] - $margin}]
     set x1 [expr {[$box xMax] + $margin}]
-    set y0 [expr {[$box yMin] - $margin}]
-    set y1 [expr {[$box yMax] + $margin}]
+    set y0 [$box yMin]
+    set y1 [$box yMax]
     for {set i [expr {$x0 / $step}]} {$i <= $x1 / $step} {incr i} {
       for {set j [expr {$y0 / $step}]} {$j <= $y1 / $step} {incr j} {
         if {![dict exists $grid $i,$j]} continue
@@ -218,7 +219,7 @@ proc eco_neighbours {changed reach} {
       }
     }
   }
-  puts "eco: [dict size $found] cells within $reach um of [llength $changed] changed cells"
+  puts "eco: [dict size $found] cells within $reach_x um of [llength $changed] changed cells or touching them"
   return [dict values $found]
 }
 
