@@ -192,8 +192,9 @@ table. A row whose run has not been made says so.
        built tree, followed by a full global route with a small round of its
        own. The ECO stage after the detailed route routes only the changed
        cells' nets when it changes up to 400 cells, and the whole block from
-       the guides above that. Its incremental route did not converge on
-       drt-6, so the default flow leaves the ECO stage out for now.
+       the guides above that. It repairs on the extraction itself, since the
+       resizer's own commands estimate every net again from placement, and
+       takes the guides off every net that keeps its wires (rows 28 and 29).
      - hold before and after each repair in the closing run's tree, global
        route and ECO logs, with the ECO's cell count and router figures
    * - 18
@@ -274,3 +275,32 @@ table. A row whose run has not been made says so.
      - None in this design, which is frozen at 4 banks. Another bank count
        needs those scripts reworked.
      - none
+   * - 27
+     - ``extract_parasitics`` takes the detailed router's patches off the
+       wires. A stage that extracts and then writes the database hands on a
+       route that breaks corner spacing and via enclosure everywhere, while
+       the router counted it clean (drt-6's sign-off run: about 12,200
+       routing markers and 28,974 deck markers; eco-4: 45,687).
+     - high
+     - The net-name and ECO stages write the database before they extract.
+     - routing and drc in the closing run's sign-off
+   * - 28
+     - The detailed router assigns tracks on every guide it reads, also for
+       nets that keep their wires, and lays them over those wires: an ECO
+       round of 161 cells on drt-6 ran to 1.66 million violations and 43 GB.
+     - high
+     - The ECO stage takes the guides off every net that keeps its wires,
+       so that the router's first three passes route only the others. The
+       nets of the cells beside a changed cell in its row, or touching it,
+       are routed again too, because their pins can lose access points
+       (DRT-1231 on drt-6); a route that still stops so is repeated twice.
+     - the ECO stage's router lines in the closing run
+   * - 29
+     - ``repair_design`` and ``repair_timing`` estimate every net again from
+       placement before they start, so an ECO that calls them repairs on
+       estimates, not on the extraction it read (8 slew misses seen against
+       56 extracted on drt-6).
+     - high
+     - The ECO stage repairs slew and hold with its own procedures on the
+       extracted view, changing only the nets over a limit.
+     - electrical and slack in the sign-off of a route through the ECO stage

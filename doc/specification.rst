@@ -836,9 +836,10 @@ is ``core_clk`` itself, so it never hangs behind a gate.
 
 The SDC limits clock-path slew to 60 ps in both modes. Hold is repaired at the
 tree stage on a global route of the built tree, with buffers only, and again at
-the global-route stage. An ECO stage after the detailed route (``make route
-FLOW_ECO=1``) repairs what is left on the extracted route; its incremental
-detailed route does not converge yet, so the default flow leaves it out.
+the global-route stage, where a second setup round follows the hold round. The
+ECO stage after the detailed route repairs what is left of slew and hold on the
+extracted route itself, and routes again only the changed nets and the nets of
+the cells beside them (``make route FLOW_ECO=0`` leaves it out).
 
 Crossings
 ~~~~~~~~~

@@ -290,6 +290,42 @@ decided.
      - 0 router violations after 8 passes, 1.055 m of wire
      - -
      - `clock-structure.rst`_
+   * - so6
+     - drt-6's route through the filler and final stages (no ECO), full sign-off run
+     - +35.6 (sign-off, SS)
+     - 0
+     - -7.4 FF (13 endpoints), -6.7 SS, -7.0 TT
+     - -
+     - about 12,200 routing markers and 28,974 deck markers, router patches lost in the net-name stage
+     - 11,109 (sign-off's cell area)
+     - `eco.rst`_
+   * - grt-8g
+     - tree-8 through the global-route stage with a second setup round after the hold round
+     - +20.5
+     - 0
+     - +1.4 FF, +5.1 SS
+     - 0
+     - -
+     - 22,387 um2, 82,784 cells, 54.3%
+     - `eco.rst`_
+   * - eco-6e
+     - ECO stage on drt-6 with the guides taken off routed nets; repair on placement estimates
+     - -
+     - -
+     - -
+     - -
+     - 1,702 after the first pass, 1,452 in the third, stopped by DRT-1231
+     - 161 changed cells, 380 nets routed
+     - `eco.rst`_
+   * - eco-6f
+     - ECO stage on drt-6, repair on the extraction, nets of every cell within 1 um routed again; stopped
+     - +19.6 (repair's view)
+     - 0
+     - +5.0 FF, +6.5 SS (repair's view)
+     - -
+     - 36,566 after the first pass
+     - 179 changed cells, 6,165 nets routed
+     - `eco.rst`_
 
 .. _trial-synthesis.rst: trial-synthesis.rst
 .. _clock-tree.rst: clock-tree.rst
@@ -298,3 +334,4 @@ decided.
 .. _route.rst: route.rst
 .. _signoff.rst: signoff.rst
 .. _clock-structure.rst: clock-structure.rst
+.. _eco.rst: eco.rst

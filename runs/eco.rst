@@ -1,0 +1,151 @@
+The ECO stage on a routed block
+===============================
+
+drt-6 is the first detailed route of the tree by region with no router
+violations (``clock-structure.rst``). It is the database on which the ECO
+stage was taken apart, because its first round ran to 1.66 million
+violations and its sign-off run failed routing and DRC that the router had
+counted clean. Three faults lay behind this, one in the flow's own order of
+steps and two in how the ECO drove the tools. This record gives the lines
+that showed each one, the fix, and the runs that checked it.
+
+The sign-off run of drt-6
+-------------------------
+
+drt-6's route went through the filler and final stages of commit 73d5fa2 (the
+net-name stage of the time, no ECO) and one full ``signoff run`` from a clone
+of commit 66d7e84, with the flow's databases linked in (run so6, about 40 minutes).
+Its verdict::
+
+   SIGNOFF FAIL kv_page_gather (not signed off): 21 passed; failed: routing, drc, lvs, clocks, record; open: slack, electrical
+
+Clock slew and port skew passed (the one failing clocks item was the open
+row for them, which nothing failed under any more). IR drop was 1.77% of
+2.5%. Setup was +35.6 ps. What failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Cause
+   * - routing
+     - about 12,200 markers in 12 rules, Corner_Spacing on M2 to M7 the most
+     - router patches lost, below
+   * - drc
+     - 25,974 V1.M2.EN.2, 2,497 M3.S.6, 487 M2.S.6 and 24 others
+     - router patches lost, below
+   * - lvs, drc
+     - 15 M2 shapes of the database missing from the GDS, all within 18 um
+       of the south edge
+     - not found
+   * - slack
+     - hold -7.4 ps at FF (13 endpoints), -6.7 ps at SS, -7.0 ps at TT
+     - no ECO
+   * - electrical
+     - 56 pins over the 0.32 ns slew limit at SS, 46 at TT and FF
+     - no ECO
+
+The patches
+-----------
+
+The routing check noted that no wire had a patch, and that
+``extract_parasitics`` drops them. The net-name stage (``route_names.tcl``)
+extracted the route to time it and then wrote the database, so every wire
+lost the small patches that the detailed router adds for minimum area and
+corner spacing. eco-4's 45,687 routing markers, which its router had also
+counted as 0, have the same cause: that ECO extracted before it wrote. Both
+stages now write the database first and extract after.
+
+The route over the route
+------------------------
+
+The ECO's first round on drt-6 (161 cells) took the wires off only the
+changed nets, yet track assignment worked on every net::
+
+   [INFO DRT-0157] Number of guides:     933611
+   [INFO DRT-0184] Done with 408140 vertical wires in 11 frboxes and 302409 horizontal wires in 6 frboxes.
+       Completing 30% with 1660664 violations.
+       elapsed time = 00:08:47, memory = 41605.35 (MB).
+
+The detailed router reads the wires already in the database and, in its
+first three passes, leaves alone every net that has them. Track assignment
+does not: it lays tracks on every guide it reads, over the wires that are
+already there. The ECO stage now takes the guides off every net that keeps
+its wires, after the incremental global route, so that only the changed nets
+have guides. On the same round track assignment then took 2,316 wires for
+380 nets, and the first pass ended at 1,702 violations instead of running
+away.
+
+The repair's view of the route
+------------------------------
+
+``repair_design`` and ``repair_timing`` estimate the parasitics of every net
+again before they start, so the ECO repaired on placement estimates, not on
+the extraction it had read. On drt-6's route::
+
+   slew_exp: spef view 56 slew violations
+   [INFO RSZ-0034] Found 8 slew violations.
+
+The source ``detailed_routing``, which would keep the extraction, stopped the
+session with a segmentation fault in ``repair_design``. The ECO stage now
+repairs with its own procedures in ``flow/eco_repair.tcl``, which read the
+misses from the extracted view and change only those nets: a stronger
+driver for each net with a load over the slew limit, a buffer for each half
+of a net's loads where 8 or more are over, a repeater halfway where they lie
+over 30 um from the driver, and a hold buffer in front of each endpoint under
+the 5 ps margin at either corner where its setup slack leaves 40 ps. On
+drt-6's route::
+
+   eco: slew repair, 56 pins over the limit on 8 nets, 7 drivers made stronger, 9 buffers
+   eco: 0 pins over the slew limit after the repair, new nets on placement estimates
+   eco: hold repair, 163 hold buffers, 0 endpoints left for lack of setup slack
+   eco_test_after_repair: func setup WNS 19.6 ps, TNS 0.0 ps at the slow corner; hold WNS 5.0 ps at the fast corner, 6.5 ps at the slow, TNS 0.0 ps
+
+Pins without access points
+--------------------------
+
+The round of 380 nets (eco-6e, the guide fix with the old repair) reached its
+third pass, then stopped::
+
+   [ERROR DRT-1231] Pin u_tracker.g_slot\[2\].mask_q\[2\]$_DFF_P_/SE does not have access point
+
+The pin belongs to a register beside a new hold buffer, on a scan enable net
+that the round did not route. The ECO stage now routes again the signal nets
+of the cells beside each changed cell as well, and repeats the detailed route
+up to twice with the nets of any pin that the router reports without an
+access point taken off.
+
+How many neighbours
+-------------------
+
+The first try took every cell within 1 um of a changed cell in both
+directions (eco-6f, the present repair on drt-6's route). That gave 3,665
+cells beside 179 changed ones and 6,165 nets to route, and the first pass
+ended far worse than eco-6e's round of 380 nets::
+
+   route_eco: 80454 nets keep their wires, 6165 nets to route
+   [INFO DRT-0199]   Number of violations = 36566.
+
+eco-6f was stopped there. Each new net is routed against wires that the first
+three passes may not move, so the count grows with the nets handed over. The
+stage now takes only the cells in the changed cell's row within 1 um, and
+those in the next rows that touch it: 1,472 cells and 2,941 nets on the same
+round. That setting has not yet been carried through a whole route.
+
+Time
+----
+
+Each of the router's first three passes visits the whole block, whatever the
+number of nets it routes: the first pass took 25 to 27 minutes for 380 nets
+and for 6,165 nets alike, at 33 to 37 GB, on 8 threads. An ECO round therefore
+costs about 70 minutes before the passes that repair violations, against about
+two hours for the whole detailed route.
+
+What was not run
+----------------
+
+No round of the present ECO stage has finished its detailed route, so the
+repair's figures above are the repair's own view (changed nets on placement
+estimates), not a new extraction, and no sign-off run has seen an ECO of this
+stage. The 15 M2 shapes that the GDS lacks were not traced.
