@@ -307,7 +307,7 @@ decided.
      - 0
      - -
      - 22,387 um2, 82,784 cells, 54.3%
-     - `eco.rst`_
+     - `clock-structure.rst`_
    * - eco-6e
      - ECO stage on drt-6 with the guides taken off routed nets; repair on placement estimates
      - -

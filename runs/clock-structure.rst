@@ -317,3 +317,19 @@ session that loaded the routed database and routed globally in increments
 sees a route that the flow's own route step left clean. The ECO stage's
 incremental route therefore does not work as built, and drt-6 has no ECO, no
 filler, no final report and no sign-off run.
+
+grt-8g: a second setup round at the global route
+------------------------------------------------
+
+grt-8g reruns grt-8 from tree-8's database with a setup round after the hold
+round, inside its own incremental route, that keeps the hold buffers
+(``-skip_buffer_removal``)::
+
+   5_grt_after_hold: func setup WNS -46.6 ps, TNS -700.9 ps at the slow corner; hold WNS 1.4 ps at the fast corner, 5.1 ps at the slow, TNS 0.0 ps
+   5_grt: func setup WNS 20.5 ps, TNS 0.0 ps at the slow corner; hold WNS 1.4 ps at the fast corner, 5.1 ps at the slow, TNS 0.0 ps
+
+The descriptor ring's page bits, which grt-8 left at -46.6 ps, are met with
+hold unchanged, so the flow now runs this round. The stage's +40 ps margin is
+still missed. Giving the hold round a setup margin of 30 ps instead changed
+nothing: it inserted the same 1,432 buffers, because the setup loss came from
+legalizing and routing them, after the round had judged them.
