@@ -331,5 +331,6 @@ round, inside its own incremental route, that keeps the hold buffers
 The descriptor ring's page bits, which grt-8 left at -46.6 ps, are met with
 hold unchanged, so the flow now runs this round. The stage's +40 ps margin is
 still missed. Giving the hold round a setup margin of 30 ps instead changed
-nothing: it inserted the same 1,432 buffers, because the setup loss came from
-legalizing and routing them, after the round had judged them.
+nothing: it inserted the same 1,432 buffers. That points at the legalization
+and route of the buffers, after the round had judged them, as the source of the
+setup loss; it was not traced further.
