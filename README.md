@@ -8,7 +8,7 @@ The picture is the final layout of run pass-2n, drawn by `make picture` (`flow/r
 
 ## Status
 
-The design is **not signed off**. The last complete pass is pass-2n (commit 75dfe63 on pass-2's route from commit 2a2ff27; `runs/signoff.rst`): every sign-off check passes except hold (worst -50.7 ps at FF), clock slew and port skew, and data slew, all behind clock nets that the global route took round banks 0 and 1. Since then the clock tree is built by region (`runs/clock-structure.rst`): a branch for each region beside the macros and for the band, a planned trunk, clock gates cloned by region and a feed of its own for each bank's SRAMs, so that no tree net crosses a macro. Its first clean run (pass-3, commit 7578ae7) and the tree stage that carried its placement on (tree-6, commit 73d5fa2) show the structure working (SRAM leads of 67 to 72 ps at FF, no overflow on the tree's route) but with 733 ps of latency at SS against 491 ps before; the derates on that latency take the tree stage's setup to -20.9 ps and need 10,134 hold buffers. Through the global-route stage (grt-6) that database meets hold at both corners (+4.5 ps at FF) with setup at +13.3 ps, and no clock net is routed over a macro (10 on pass-2n's route). Its detailed route (drt-6) converged to no violations in 8 passes, and on the kit's extraction it has setup at +19.6 ps and hold at -7.4 ps on 163 endpoints at FF before the ECO stage (pass-2's route: 1,859 endpoints, -50.7 ps at sign-off); the ECO stage's incremental route of its 161 changed cells then ran to 1.66 million violations and 43 GB and was stopped, so this route has no ECO and no sign-off run. With core_clk at the row's middle and a faster trunk, tree-7 brings the latency to 586 ps. The RTL is frozen, and with it the outline: a 293.76 x 146.88 um die (43,147 um2) at 46.3% starting utilization (`flow/outline.mk`). Every open item is listed in `signoff/pending`. The figures below are from the runs listed in `runs/README.rst`.
+The design is **not signed off**. The last complete sign-off run is so6 (`runs/eco.rst`): drt-6's route of the clock tree by region (commit 73d5fa2's tree and global-route stages on pass-3's placement), through the filler and final stages without an ECO. It passes clock slew, port skew, IR drop, setup (+35.6 ps), the bench, equivalence and every check of the netlist, and misses hold by 7.4 ps at FF on 13 endpoints and the data slew limit on 56 pins. Its routing and DRC failures came from the net-name stage, which extracted the route before writing it and so took the router's patches off every wire; that stage now writes first. The ECO stage that repairs hold and slew on the extraction itself (+5.0 ps at FF, 0 slew pins in its own view on drt-6's route) has not yet finished a route: each of the router's first three passes visits the whole block, about 70 minutes a round. The closing run of this session, pass-4 (`make signoff` from a clean clone of commit 1a57429, `runs/pass-4.rst`), rebuilt tree-7, tree-8 and grt-8g exactly: 585 ps of clock latency at SS, setup +9.8 ps after the tree and +20.5 ps after the global route with hold met there (+1.4 ps at FF), no clock net over a macro, no overflow. Its detailed route slowed on the R channel's pins, where 761 of 1,236 cells in a 10 x 15 um window are hold buffers on the input stems. The RTL is frozen, and with it the outline: a 293.76 x 146.88 um die (43,147 um2) at 46.3% starting utilization (`flow/outline.mk`). Every open item is listed in `signoff/pending`. The table below is still pass-2n's; the runs table in `runs/README.rst` has every later run.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
