@@ -326,6 +326,15 @@ decided.
      - 36,566 after the first pass
      - 179 changed cells, 6,165 nets routed
      - `eco.rst`_
+   * - pass-4
+     - make signoff, clean clone of 1a57429, ECO script emptied; stopped in the detailed route
+     - +51.1 placement, +9.8 tree, +20.5 global route (func)
+     - 0 at the global route
+     - +1.4 FF, +5.1 SS at the global route
+     - 0
+     - 72 after 16 passes, 921 after the seventeenth; all in the R channel's pin window
+     - 22,387 um2, 82,784 cells at the global route
+     - `pass-4.rst`_
 
 .. _trial-synthesis.rst: trial-synthesis.rst
 .. _clock-tree.rst: clock-tree.rst
@@ -335,3 +344,4 @@ decided.
 .. _signoff.rst: signoff.rst
 .. _clock-structure.rst: clock-structure.rst
 .. _eco.rst: eco.rst
+.. _pass-4.rst: pass-4.rst

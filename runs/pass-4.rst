@@ -45,9 +45,12 @@ Detailed route
 The detailed route started at 17:50. Its first passes went as drt-6's did,
 but the repair passes then slowed::
 
-   Number of violations: 32516, 8068, 7210, 1053, 723, 637, 570, 463, 404, 326, 246, 166, 150, 150, 87, 85, 72 (passes 0 to 16)
+   Number of violations: 32516, 8068, 7210, 1053, 723, 637, 570, 463, 404, 326, 246, 166, 150, 150, 87, 85, 72, 921 (passes 0 to 17)
 
-drt-6 was clean by its eighth pass. Every marker left after the tenth pass
+drt-6 was clean by its eighth pass. pass-4 was stopped at 20:27, after 2 h 37
+min of detailed routing and the seventeenth pass's rise to 921, since a
+route, filler, final stage and sign-off run could no longer finish within the
+session. It has no route, sign-off record, stage-margin record or views. Every marker left after the tenth pass
 lies in one 10 x 15 um window at the north edge, x = 120 to 130 um and
 y = 130 to 145 um, where the R channel's data pins come in: of the nets that
 the tenth pass's markers name, ``m_axi_rdata`` appears 54 times, the ingress
