@@ -148,4 +148,20 @@ What was not run
 No round of the present ECO stage has finished its detailed route, so the
 repair's figures above are the repair's own view (changed nets on placement
 estimates), not a new extraction, and no sign-off run has seen an ECO of this
-stage. The 15 M2 shapes that the GDS lacks were not traced.
+stage.
+
+The 15 M2 shapes
+----------------
+
+Two of the 15 shapes that so6's GDS lacks against its database were looked up
+in the DEF that sign-off wrote. One is the M2 end of a 3 nm stub with a zero
+extension, behind a hold buffer's output::
+
+   - net31495 ( g_port\[0\].u_port.egress_data\[155\]$_DFF_P_ SI ) ( hold31496 Y ) + USE SIGNAL
+     + ROUTED M1 ( 57933 16425 ) VIA12 ( 57249 * ) VIA23 ( * 16317 ) VIA23 ( 57000 * )
+    ( 56997 * 0 ) ;
+
+The other is the M2 enclosure of a via that lands on M2 with no M2 wire
+(``net23159``, VIA23 at 50.697, 5.895 um). Both are shapes that the router
+writes; the GDS, streamed from the DEF, leaves them out. Whether the stream or
+the database is at fault, and the other 13 shapes, were not examined.
