@@ -326,6 +326,15 @@ decided.
      - 36,566 after the first pass
      - 179 changed cells, 6,165 nets routed
      - `eco.rst`_
+   * - eco-6h
+     - ECO stage on drt-6 with the neighbours in the changed cell's row (commit f9ce468); left running
+     - +19.6 (repair's view)
+     - 0
+     - +5.0 FF, +6.5 SS (repair's view)
+     - -
+     - 18,893 after the first pass, 14,636 at 30% of the second
+     - 179 changed cells, 2,941 nets routed
+     - `eco.rst`_
    * - pass-4
      - make signoff, clean clone of 1a57429, ECO script emptied; stopped in the detailed route
      - +51.1 placement, +9.8 tree, +20.5 global route (func)

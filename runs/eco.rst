@@ -131,7 +131,12 @@ eco-6f was stopped there. Each new net is routed against wires that the first
 three passes may not move, so the count grows with the nets handed over. The
 stage now takes only the cells in the changed cell's row within 1 um, and
 those in the next rows that touch it: 1,472 cells and 2,941 nets on the same
-round. That setting has not yet been carried through a whole route.
+round (eco-6h). Its first pass ended at 18,893 violations in 23 minutes, and
+its second stood at 14,636 at 30%; it was left running at the end of this
+record, with no result. Against eco-6e's 1,702 for the changed cells' nets
+alone, the neighbours' nets cost far more router work than the one pin that
+stopped eco-6e, so the next step is to route only the changed nets and to
+take the neighbours' nets off only for the pins that the router reports.
 
 Time
 ----
