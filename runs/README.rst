@@ -327,12 +327,12 @@ decided.
      - 179 changed cells, 6,165 nets routed
      - `eco.rst`_
    * - eco-6h
-     - ECO stage on drt-6 with the neighbours in the changed cell's row (commit f9ce468); left running
+     - ECO stage on drt-6 with the neighbours in the changed cell's row (commit f9ce468); stopped at DRT-1231 in the third pass
      - +19.6 (repair's view)
      - 0
      - +5.0 FF, +6.5 SS (repair's view)
      - -
-     - 18,893 after the first pass, 14,636 at 30% of the second
+     - 18,893 after the first pass, 2,289 after the second
      - 179 changed cells, 2,941 nets routed
      - `eco.rst`_
    * - pass-4

@@ -131,12 +131,17 @@ eco-6f was stopped there. Each new net is routed against wires that the first
 three passes may not move, so the count grows with the nets handed over. The
 stage now takes only the cells in the changed cell's row within 1 um, and
 those in the next rows that touch it: 1,472 cells and 2,941 nets on the same
-round (eco-6h). Its first pass ended at 18,893 violations in 23 minutes, and
-its second stood at 14,636 at 30%; it was left running at the end of this
-record, with no result. Against eco-6e's 1,702 for the changed cells' nets
-alone, the neighbours' nets cost far more router work than the one pin that
-stopped eco-6e, so the next step is to route only the changed nets and to
-take the neighbours' nets off only for the pins that the router reports.
+round (eco-6h). Its first pass ended at 18,893 violations in 23 minutes and
+its second at 2,289; the third then reported the same pin as eco-6e::
+
+   [ERROR DRT-1231] Pin u_tracker.g_slot\[2\].mask_q\[2\]$_DFF_P_/SE does not have access point
+
+That register lies outside the row neighbours of any changed cell, so the
+neighbours' nets did not prevent the stop, and cost far more router work than
+the changed nets alone (eco-6e: 1,702 after the first pass). eco-6h was
+stopped there, at the end of the session, before the stage's retry. The next
+step is to route only the changed nets and to take a net off only for the pins
+that the router reports, and to find why that one pin loses its access.
 
 Time
 ----
