@@ -136,9 +136,9 @@ its second at 2,289; the third then reported the same pin as eco-6e::
 
    [ERROR DRT-1231] Pin u_tracker.g_slot\[2\].mask_q\[2\]$_DFF_P_/SE does not have access point
 
-That register lies outside the row neighbours of any changed cell, so the
-neighbours' nets did not prevent the stop, and cost far more router work than
-the changed nets alone (eco-6e: 1,702 after the first pass). eco-6h was
+So the neighbours' nets did not prevent the stop, and they cost far more
+router work than the changed nets alone (eco-6e: 1,702 after the first pass).
+Whether that register lies beside a changed cell was not checked. eco-6h was
 stopped there, at the end of the session, before the stage's retry. The next
 step is to route only the changed nets and to take a net off only for the pins
 that the router reports, and to find why that one pin loses its access.
