@@ -139,7 +139,7 @@ its second at 2,289; the third then reported the same pin as eco-6e::
 So the neighbours' nets did not prevent the stop, and they cost far more
 router work than the changed nets alone (eco-6e: 1,702 after the first pass).
 Whether that register lies beside a changed cell was not checked. eco-6h was
-stopped there, at the end of the session, before the stage's retry. The next
+stopped there, before the stage's retry. The next
 step is to route only the changed nets and to take a net off only for the pins
 that the router reports, and to find why that one pin loses its access.
 

@@ -7,7 +7,7 @@ stage began, its ECO script was replaced in the clone by one that does
 nothing: the ECO stage of commit 1a57429 repairs on placement estimates, and
 its incremental route stopped on DRT-1231 on drt-6 (``eco.rst``), while the
 later ECO stage needs about 70 minutes of the router's whole-block passes,
-which this session could not hold. Every other script is the commit's own.
+which the time left for the run could not hold. Every other script is the commit's own.
 
 Stages
 ------
@@ -49,9 +49,10 @@ but the repair passes then slowed::
 
 drt-6 was clean by its eighth pass. pass-4 was stopped at 20:27, after 2 h 37
 min of detailed routing and the seventeenth pass's rise to 921, since a
-route, filler, final stage and sign-off run could no longer finish within the
-session. It has no route, sign-off record, stage-margin record or views. Every marker left after the tenth pass
-lies in one 10 x 15 um window at the north edge, x = 120 to 130 um and
+route, filler, final stage and sign-off run could no longer finish in the time
+left. It has no route, sign-off record, stage-margin record or views.
+
+Every marker left after the tenth pass lies in one 10 x 15 um window at the north edge, x = 120 to 130 um and
 y = 130 to 145 um, where the R channel's data pins come in: of the nets that
 the tenth pass's markers name, ``m_axi_rdata`` appears 54 times, the ingress
 data registers 17 times, and the rest are mostly buffers on those stems. In the

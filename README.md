@@ -8,7 +8,7 @@ The picture is the final layout of run pass-2n, drawn by `make picture` (`flow/r
 
 ## Status
 
-The design is **not signed off**. The last complete sign-off run is so6 (`runs/eco.rst`): drt-6's route of the clock tree by region (commit 73d5fa2's tree and global-route stages on pass-3's placement), through the filler and final stages without an ECO. It passes clock slew, port skew, IR drop, setup (+35.6 ps), the bench, equivalence and every check of the netlist, and misses hold by 7.4 ps at FF on 13 endpoints and the data slew limit on 56 pins. Its routing and DRC failures came from the net-name stage, which extracted the route before writing it and so took the router's patches off every wire; that stage now writes first. The ECO stage that repairs hold and slew on the extraction itself (+5.0 ps at FF, 0 slew pins in its own view on drt-6's route) has not yet finished a route: each of the router's first three passes visits the whole block, about 70 minutes a round. The closing run of this session, pass-4 (`make signoff` from a clean clone of commit 1a57429, `runs/pass-4.rst`), rebuilt tree-7, tree-8 and grt-8g exactly: 585 ps of clock latency at SS, setup +9.8 ps after the tree and +20.5 ps after the global route with hold met there (+1.4 ps at FF), no clock net over a macro, no overflow. Its detailed route did not converge on the R channel's pins, where 761 of 1,236 cells in a 10 x 15 um window are hold buffers on the input stems (72 violations after 16 passes, 921 after the seventeenth), and it was stopped there, so it has no sign-off record. The RTL is frozen, and with it the outline: a 293.76 x 146.88 um die (43,147 um2) at 46.3% starting utilization (`flow/outline.mk`). Every open item is listed in `signoff/pending`. The table below is still pass-2n's; the runs table in `runs/README.rst` has every later run.
+The design is **not signed off**. The last complete sign-off run is so6 (`runs/eco.rst`): drt-6's route of the clock tree by region (commit 73d5fa2's tree and global-route stages on pass-3's placement), through the filler and final stages without an ECO. It passes clock slew, port skew, IR drop, setup (+35.6 ps), the bench, equivalence and every check of the netlist, and misses hold by 7.4 ps at FF on 13 endpoints and the data slew limit on 56 pins. Its routing and DRC failures came from the net-name stage, which extracted the route before writing it and so took the router's patches off every wire; that stage now writes first. The ECO stage that repairs hold and slew on the extraction itself (+5.0 ps at FF, 0 slew pins in its own view on drt-6's route) has not yet finished a route: each of the router's first three passes visits the whole block, about 70 minutes a round. The latest closing run, pass-4 (`make signoff` from a clean clone of commit 1a57429, `runs/pass-4.rst`), rebuilt tree-7, tree-8 and grt-8g exactly: 585 ps of clock latency at SS, setup +9.8 ps after the tree and +20.5 ps after the global route with hold met there (+1.4 ps at FF), no clock net over a macro, no overflow. Its detailed route did not converge on the R channel's pins, where 761 of 1,236 cells in a 10 x 15 um window are hold buffers on the input stems (72 violations after 16 passes, 921 after the seventeenth), and it was stopped there, so it has no sign-off record. The RTL is frozen, and with it the outline: a 293.76 x 146.88 um die (43,147 um2) at 46.3% starting utilization (`flow/outline.mk`). Every open item is listed in `signoff/pending`. The table below is still pass-2n's; the runs table in `runs/README.rst` has every later run.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
