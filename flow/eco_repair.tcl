@@ -183,46 +183,6 @@ proc eco_repair_hold {hold_cell margin_ps setup_room_ps} {
   return $added
 }
 
-# Cells whose outline lies within reach_x um of a changed cell's along its row, or touches it
-# from the next row, from a grid of cell outlines
-proc eco_neighbours {changed reach_x} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set step [expr {int(5.0 * $dbu)}]
-  set margin [expr {int($reach_x * $dbu)}]
-  set grid [dict create]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isFiller]} continue
-    set box [$inst getBBox]
-    for {set i [expr {[$box xMin] / $step}]} {$i <= [$box xMax] / $step} {incr i} {
-      for {set j [expr {[$box yMin] / $step}]} {$j <= [$box yMax] / $step} {incr j} {
-        dict lappend grid $i,$j $inst
-      }
-    }
-  }
-  set found [dict create]
-  foreach inst $changed {
-    set box [$inst getBBox]
-    set x0 [expr {[$box xMin] - $margin}]
-    set x1 [expr {[$box xMax] + $margin}]
-    set y0 [$box yMin]
-    set y1 [$box yMax]
-    for {set i [expr {$x0 / $step}]} {$i <= $x1 / $step} {incr i} {
-      for {set j [expr {$y0 / $step}]} {$j <= $y1 / $step} {incr j} {
-        if {![dict exists $grid $i,$j]} continue
-        foreach other [dict get $grid $i,$j] {
-          set other_box [$other getBBox]
-          if {[$other_box xMax] >= $x0 && [$other_box xMin] <= $x1 && [$other_box yMax] >= $y0 && [$other_box yMin] <= $y1} {
-            dict set found [$other getName] $other
-          }
-        }
-      }
-    }
-  }
-  puts "eco: [dict size $found] cells within $reach_x um of [llength $changed] changed cells or touching them"
-  return [dict values $found]
-}
-
 # Pins that the detailed router reported without an access point, from the stage's log
 proc eco_pins_without_access {log_file} {
   set pins {}

@@ -61,6 +61,42 @@ proc constrain {groups group region} {
   odb::dbStringProperty_create [ord::get_db_block] plan_pins_$group $region
 }
 dict set groups north_centre [lsearch -all -inline -not -exact [dict get $groups north_centre] core_clk]
+
+# Spread the R channel's data bits evenly over the centre gap, in bit order, on M5 and M7 in turn.
+# Left to the pin placer, all 256 bits went into 17 um at the gap's west end, and the hold
+# buffers on their input stems (761 of the 1,236 cells there) kept the detailed route from
+# converging in that window (pass-4).
+set read_data {}
+foreach name [dict get $groups north_centre] {
+  if {[regexp {^m_axi_rdata\[(\d+)\]$} $name -> bit]} {
+    lappend read_data [list $bit $name]
+  }
+}
+set read_data [lsort -integer -index 0 $read_data]
+set tech [[ord::get_db] getTech]
+proc track_near {block tech layer_name x} {
+  set grid [[$block findTrackGrid [$tech findLayer $layer_name]] getGridX]
+  set origin [lindex $grid 0]
+  set step [expr {[lindex $grid 1] - $origin}]
+  return [expr {$origin + $step * round(($x - $origin) / double($step))}]
+}
+set spread_x0 [expr {$gap_x0 + 1.0}]
+set spread_step [expr {($gap_x1 - $gap_x0 - 2.0) / [llength $read_data]}]
+set die_y1 [expr {[$die yMax] / double($dbu)}]
+set slot 0
+foreach entry $read_data {
+  set name [lindex $entry 1]
+  set layer [expr {$slot % 2 ? "M7" : "M5"}]
+  set size [expr {$layer eq "M7" ? {0.032 0.069} : {0.024 0.084}}]
+  set x_dbu [track_near $block $tech $layer [expr {round(($spread_x0 + ($slot + 0.5) * $spread_step) * $dbu)}]]
+  place_pin -pin_name $name -layer $layer -location [list [expr {$x_dbu / double($dbu)}] $die_y1] \
+    -pin_size $size -force_to_die_boundary
+  incr slot
+}
+puts [format "pins: %d R data bits over %.2f to %.2f um, %.3f um apart" $slot $spread_x0 \
+  [expr {$spread_x0 + $slot * $spread_step}] $spread_step]
+odb::dbStringProperty_create $block plan_pins_read_data [format "top M5 M7 %.3f %.3f %d" $spread_x0 $spread_step $slot]
+dict set groups north_centre [lsearch -all -inline -regexp -not [dict get $groups north_centre] {^m_axi_rdata\[}]
 constrain $groups north_centre [format "top:%.2f-%.2f" $gap_x0 $gap_x1]
 
 # Put core_clk at the middle of the macro row, so that the clock trunk drops straight down the

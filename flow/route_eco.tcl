@@ -4,8 +4,7 @@
 # and writes 5_2_route.odb again, from which the flow goes on to the filler cells. One round:
 # repair slew and hold on the extraction (eco_repair.tcl), legalize the new and resized cells
 # with every other cell locked, route the changed nets again globally, then in detail, and
-# report on a new extraction. A round of up to eco_incremental_limit cells routes only the nets
-# of the changed cells again; a larger one routes the whole block again from the guides. The
+# report on a new extraction. Every signal net is routed again in detail from its guide. The
 # database is written before the new extraction, because extract_parasitics takes the router's
 # patches off the wires.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -73,53 +72,23 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Take the wires off the changed cells' nets, or off every signal net for a large round,
-# keeping the guides. Routing only the changed nets after a round of 3,300 cells (6,129 nets)
-# left the router at 1.4 million violations and 39 GB a third of the way into its first pass.
-set eco_incremental_limit 400
-set eco_neighbour_reach 1.0
-set incremental [expr {[llength $changed_insts] <= $eco_incremental_limit}]
-set touched {}
-if {$incremental} {
-  foreach inst $changed_insts {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-  # Take the wires off the signal nets of the cells beside each changed cell too. Their pins
-  # lose access points when a new cell lands next to them, and the router then stops with
-  # DRT-1231 on a net it must repair but was not given to route (drt-6's round of 161 cells
-  # stopped so on a scan enable pin).
-  foreach inst [eco_neighbours $changed_insts $eco_neighbour_reach] {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-  set nets [dict values $touched]
-} else {
-  # Keep the clock nets' wires, which no repair here changes
-  set nets {}
+# Take the wires off every signal net, keeping the guides, and route the block again in detail.
+# An incremental round that kept the other nets' wires took as long, since the router's first
+# three passes visit the whole block whatever the round's size (23 to 27 minutes each at 8
+# threads), and both such rounds on drt-6 stopped in the third pass on a pin without an access
+# point (DRT-1231). The clock nets keep their wires, which no repair here changes.
+if {[llength $changed_insts]} {
+  set destroyed 0
   foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND CLOCK} && ![$net isSpecial]} {
-      lappend nets $net
+    if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
     }
   }
+  puts "route_eco: wires taken off $destroyed signal nets"
 }
-set destroyed 0
-foreach net $nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
-}
-puts "route_eco: [expr {$incremental ? {incremental route} : {full route}}], wires taken off $destroyed nets"
 
 # Route the changed nets globally. The incremental route can stop on a maze-routing heap
 # underflow (GRT-0183), as it did on a global-route probe of this block; the changed nets are
@@ -129,11 +98,11 @@ if {[catch {global_route -end_incremental -congestion_report_file $reports/conge
   global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $reports/congestion_eco.rpt
 }
 
-# Take the guides off every net that keeps its wires. The detailed router assigns tracks on
-# every guide it reads and lays them over the wires already there, which ran drt-6's round of
-# 161 cells to 1.66 million violations; without guides, a routed net stays as it is, and the
-# router's first three passes route only the nets without wires.
-if {$incremental} {
+# Route in detail with the flow's own settings, unless nothing changed
+if {[llength $changed_insts]} {
+  # Take the guides off every net that keeps its wires. The detailed router assigns tracks on
+  # every guide it reads and lays them over the wires already there, which ran drt-6's round
+  # of 161 cells to 1.66 million violations.
   set kept 0
   set to_route 0
   foreach net [$block getNets] {
@@ -146,10 +115,7 @@ if {$incremental} {
     }
   }
   puts "route_eco: $kept nets keep their wires, $to_route nets to route"
-}
 
-# Route in detail with the flow's own settings, unless nothing changed
-if {[llength $changed_insts]} {
   set drt_args [list -output_drc $reports/5_route_eco_drc.rpt -output_maze $results/maze_eco.log -verbose 1]
   foreach {variable flag} {OR_SEED -or_seed OR_K -or_k VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer
     VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer DETAILED_ROUTE_END_ITERATION -droute_end_iter} {
@@ -168,13 +134,18 @@ if {[llength $changed_insts]} {
     if {$attempt > 2 || ![string match "*DRT-1231*" $message] || ![llength $stuck]} {
       error "route_eco: detailed route failed: $message"
     }
+    set cleared 0
     foreach name $stuck {
       set iterm [eco_iterm $name]
       if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
       set wire [[$iterm getNet] getWire]
       if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
+        incr cleared
       }
+    }
+    if {!$cleared} {
+      error "route_eco: detailed route failed on pins whose nets have no wires: $message"
     }
     puts "route_eco: [llength $stuck] pins without access points, their nets' wires taken off, routing again"
   }
