@@ -289,11 +289,11 @@ table. A row whose run has not been made says so.
        nets that keep their wires, and lays them over those wires: an ECO
        round of 161 cells on drt-6 ran to 1.66 million violations and 43 GB.
      - high
-     - The ECO stage takes the guides off every net that keeps its wires,
-       so that the router's first three passes route only the others. The
-       nets of the cells beside a changed cell in its row, or touching it,
-       are routed again too, because their pins can lose access points
-       (DRT-1231 on drt-6); a route that still stops so is repeated twice.
+     - The ECO stage takes the guides off every net that keeps its wires
+       (the clock nets), and routes every signal net again from its guide.
+       Rounds that kept the other signal nets' wires took as long, since the
+       router's first three passes visit the whole block, and both stopped
+       on a pin without an access point (DRT-1231 on drt-6).
      - the ECO stage's router lines in the closing run
    * - 29
      - ``repair_design`` and ``repair_timing`` estimate every net again from
@@ -304,3 +304,14 @@ table. A row whose run has not been made says so.
      - The ECO stage repairs slew and hold with its own procedures on the
        extracted view, changing only the nets over a limit.
      - electrical and slack in the sign-off of a route through the ECO stage
+   * - 30
+     - The pin placer put all 256 ``m_axi_rdata`` bits into 17 um at the
+       west end of the centre gap. Each bit's input stem needs 20 to 30 ps
+       of hold delay at FF, so 761 of the 1,236 cells in a 10 x 15 um
+       window there were hold buffers, and pass-4's detailed route did not
+       converge in that window.
+     - high
+     - The pin script spreads the R data bits over the whole centre gap,
+       0.298 um apart, on M5 and M7 in turn.
+     - the closing run's detailed route and its hold buffer count at the
+       R channel's pins

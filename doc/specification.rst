@@ -838,8 +838,11 @@ The SDC limits clock-path slew to 60 ps in both modes. Hold is repaired at the
 tree stage on a global route of the built tree, with buffers only, and again at
 the global-route stage, where a second setup round follows the hold round. The
 ECO stage after the detailed route repairs what is left of slew and hold on the
-extracted route itself, and routes again only the changed nets and the nets of
-the cells beside them (``make route FLOW_ECO=0`` leaves it out).
+extracted route itself. When it changes a cell, it takes the wires off every
+signal net and routes the block again in detail from the guides, keeping the
+clock nets' wires (``make route FLOW_ECO=0`` leaves the stage out). The
+router's first three passes visit the whole block in any case, so a round costs
+about as much as the first detailed route.
 
 Crossings
 ~~~~~~~~~

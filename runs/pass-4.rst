@@ -61,11 +61,13 @@ global-route database, 761 of the window's 1,236 cells are hold buffers (of
 stage), on the input stems from those pins to the ingress registers. drt-6's
 global route had added 135 hold buffers to its tree stage's.
 
-Cause and next step: the input hold of the R channel. Every ``m_axi_rdata``
-bit enters at a budget whose minimum is 0 ps from the mean clock arrival, so
-with the 5% derates on 383 ps of latency at FF each stem needs about 20 to
-30 ps of delay, which the flow builds from BUFx2 to BUFx4f cells next to the
-pins. Delay cells (the HB cells, which the platform's ``*xp*`` entry bars)
-give more delay a cell, and placing the ingress registers a few microns back
-from the pins lets wire give some of it; either thins the window. Neither is
-tried yet.
+Cause and fix: the input hold of the R channel, in too small a window. Every
+``m_axi_rdata`` bit enters at a budget whose minimum is 0 ps from the mean
+clock arrival, so with the 5% derates on 383 ps of latency at FF each stem
+needs about 20 to 30 ps of delay, which the flow builds from BUFx2 to BUFx4f
+cells next to the pins. The pin placer had put all 256 bits into 17 um at the
+west end of the centre gap (x = 116.7 to 133.7 um), so four to six buffers a
+bit landed in that one window. Delay cells would give more delay a cell, but
+the specification keeps them out of use. The pin script now spreads the bits
+over the whole gap, 0.298 um apart (design review row 30), which gives the
+stems' buffers about four and a half times the width.
