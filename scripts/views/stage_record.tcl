@@ -73,7 +73,8 @@ foreach {stage pattern tag margin need} $stages {
       dict set views $view [list $wns $tns $hold_fast $hold_slow]
     } elseif {$stage eq "place" && [regexp $place_pattern $line -> wns tns]} {
       dict set views flow [list $wns $tns {} {}]
-    } elseif {![regexp {^place: utilization } $line] && ![regexp {^\S+: [0-9]+ cells and macros, } $line]} {
+    } elseif {![regexp {^place: utilization } $line] && ![regexp {^\S+: [0-9]+ cells and macros, } $line]
+              && ![regexp {^\S+: [0-9]+ clock nets, } $line] && ![regexp {^\S+: clock net } $line]} {
       lappend problems "unread line in $path: $line"
     }
   }
