@@ -315,3 +315,12 @@ table. A row whose run has not been made says so.
        0.298 um apart, on M5 and M7 in turn.
      - the closing run's detailed route and its hold buffer count at the
        R channel's pins
+   * - 31
+     - KLayout's DEF reader joins a route's end segment that is shorter
+       than half the wire width into the segment before it, and loses the
+       extension at the joint. so6's GDS lacked 15 M2 pieces of its
+       database, and the lvs and drc checks failed on them.
+     - high
+     - The final stage writes each such end segment as a path of its own in
+       ``6_final.def`` before the GDS is streamed.
+     - gds/wires in the closing run's sign-off

@@ -82,3 +82,7 @@ export HOLD_SLACK_MARGIN      = 5
 # an incremental route with the hold buffers only, then reports.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/grt_post.tcl
+
+# Final stage
+# final_def_stubs.tcl rewrites the short route ends of 6_final.def that the GDS stream would lose.
+export POST_FINAL_REPORT_TCL   = $(FLOW_DIR)/final_def_stubs.tcl

@@ -36,9 +36,8 @@ row for them, which nothing failed under any more). IR drop was 1.77% of
      - 25,974 V1.M2.EN.2, 2,497 M3.S.6, 487 M2.S.6 and 24 others
      - router patches lost, below
    * - lvs, drc
-     - 15 M2 shapes of the database missing from the GDS, all within 18 um
-       of the south edge
-     - not found
+     - 15 M2 pieces of the database missing from the GDS
+     - short route ends joined by the GDS stream, below
    * - slack
      - hold -7.4 ps at FF (13 endpoints), -6.7 ps at SS, -7.0 ps at TT
      - no ECO
@@ -163,15 +162,29 @@ stage.
 The 15 M2 shapes
 ----------------
 
-Two of the 15 shapes that so6's GDS lacks against its database were looked up
-in the DEF that sign-off wrote. One is the M2 end of a 3 nm stub with a zero
-extension, behind a hold buffer's output::
+so6's GDS lacks 15 M2 pieces of its database, from y = 5.9 to 140.0 um (the
+report prints five). All 15 are the same case. A route ends on M2 in a
+straight segment and then a 3 nm stub whose end has no extension, while the
+point between them has the default half-width extension of 9 nm::
 
    - net31495 ( g_port\[0\].u_port.egress_data\[155\]$_DFF_P_ SI ) ( hold31496 Y ) + USE SIGNAL
      + ROUTED M1 ( 57933 16425 ) VIA12 ( 57249 * ) VIA23 ( * 16317 ) VIA23 ( 57000 * )
     ( 56997 * 0 ) ;
 
-The other is the M2 enclosure of a via that lands on M2 with no M2 wire
-(``net23159``, VIA23 at 50.697, 5.895 um). Both are shapes that the router
-writes; the GDS, streamed from the DEF, leaves them out. Whether the stream or
-the database is at fault, and the other 13 shapes, were not examined.
+The database and the DEF agree: OpenROAD reads ``6_final.def`` back to the
+same list of wire boxes as ``6_final.odb``. KLayout's DEF reader, which the
+GDS stream uses, joins an end segment shorter than half the width into the
+segment before it, and the joined path loses the extension at the joint,
+6 x 18 nm at each end. ``6_1_merge.log`` has one warning for each::
+
+   Joining path (or parts of it) because of short-edged begin or end segments (layer M2 ...)
+
+No reader option changed it (``joined_paths`` either way, KLayout 0.30.8 and
+0.30.12). Every piece lies over the M2 pin of a scan flop, so the flattened
+M2 was unchanged, and only the comparison of wires saw the loss. The final
+stage now rewrites each such end segment in ``6_final.def`` as a path of its
+own (``flow/final_def_stubs.tcl``, after ``write_def``). On so6's DEF it split
+15 segments of 15 nets, the stream gave no joining warning, and a comparison
+of the database's wire boxes with the new GDS found none missing on any layer,
+with the flattened geometry unchanged on every layer. The sign-off check
+itself has not yet been run on a GDS written this way.

@@ -84,4 +84,4 @@ make picture                  # the final layout's cells coloured by unit
 - Two clock gates take their enables from the R channel inputs (`u_fetch.u_ingress_gate` and `u_fetch.u_error_gate`), unlike the specification's rule that a gate's enable comes from a register or one gate after one. Timing meets, but the error gate's enable was the worst path after the tree in cts-8 (+63.2 ps), so registering the response ahead of it is the first RTL change that a report would justify.
 - The tree by region has about 240 ps more latency at SS than the old tree (733 against 491 ps in pass-3), because the west column hangs nine trunk repeaters below a root at the east end of the gap and the balance delays every other region to match. The 5% derates on that latency cost each input's hold about 23 ps at FF and each path between regions about 35 ps of setup at SS, so the tree stage misses its +80 ps margin (-20.9 ps in tree-6). A shorter trunk is the next step (`runs/clock-structure.rst`).
 - With the RC fit now absorbing routed length, the placement estimate is much more pessimistic: tree-7's placement stands at +51.1 ps with the new fit, where pass-3's stood at +118.1 ps with the old one, against the +120 ps margin; the scheduler's pointer checks, the fetch ring pointer and the 32-bit counters are the paths to shorten in the RTL.
-- The ECO stage has not yet finished a route. Three faults stopped it on drt-6 and are fixed (`runs/eco.rst`): the net-name and ECO stages extracted before writing, which took the router's patches off every wire (drt-6's sign-off run and eco-4 failed routing and DRC on markers the router had counted as 0); the detailed router laid tracks on every net's guide over the wires already there (1.66 million violations); and the resizer's commands estimated every net again from placement, so the repair missed 48 of the extraction's 56 slew pins. Each of the router's first three passes visits the whole block, so a round costs about 70 minutes before any repair pass, and rerouting the nets of the changed cells' neighbours raises the violations that the later passes must clear (36,566 after the first pass with every cell within 1 um, 18,893 with the row neighbours only, 1,702 with none), and both rounds that reached the third pass stopped on the same scan enable pin without an access point (DRT-1231), not yet explained. drt-6's GDS lacked 15 M2 shapes of its database; the two looked up are router-written shapes, a 3 nm stub with a zero extension and a via enclosure with no wire on M2, and the rest were not examined.
+- The ECO stage has not yet finished a route. Three faults stopped it on drt-6 and are fixed (`runs/eco.rst`): the net-name and ECO stages extracted before writing, which took the router's patches off every wire (drt-6's sign-off run and eco-4 failed routing and DRC on markers the router had counted as 0); the detailed router laid tracks on every net's guide over the wires already there (1.66 million violations); and the resizer's commands estimated every net again from placement, so the repair missed 48 of the extraction's 56 slew pins. Each of the router's first three passes visits the whole block, so a round costs about 70 minutes before any repair pass, and rerouting the nets of the changed cells' neighbours raises the violations that the later passes must clear (36,566 after the first pass with every cell within 1 um, 18,893 with the row neighbours only, 1,702 with none), and both rounds that reached the third pass stopped on the same scan enable pin without an access point (DRT-1231), not yet explained. drt-6's GDS lacked 15 M2 pieces of its database, because KLayout's DEF reader joins a route's 3 nm end segment into the segment before it and loses the extension at the joint; the final stage now writes those segments as paths of their own in the DEF (`flow/final_def_stubs.tcl`), which restored all 15 in a GDS streamed from so6's DEF, and no sign-off run has yet checked a GDS written so.
