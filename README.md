@@ -43,7 +43,7 @@ The project needs the installed `signoff` command, which is its sign-off: only S
 .ci/run
 ```
 
-It runs `make ci`: `signoff run --only lock,design,bench,coverage,mutants` side by side with the flow through global placement, then, on that placement legalized where it stands, the flow's checks (unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies), `signoff run --early` and the floorplan and scan check, within 8 threads in all. Three clean clones of the CI changes on commit 261dc59 passed in 582, 621 and 700 s, against 1,784 s for commit 3fd94c0 before, a clean clone of commit 9b8c0cc passed in 760 s while a detailed route shared the machine, and a clean clone of commit 8e78338, with an empty HOME, in 624 s beside an ECO route.
+It runs `make ci`: `signoff run --only lock,design,bench,coverage,mutants` side by side with the flow through global placement, then, on that placement legalized where it stands, the flow's checks (unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies), `signoff run --early` and the floorplan and scan check, within 8 threads in all. Three clean clones of the CI changes on commit 261dc59 passed in 582, 621 and 700 s, against 1,784 s for commit 3fd94c0 before, a clean clone of commit 9b8c0cc passed in 760 s while a detailed route shared the machine, a clean clone of commit 8e78338, with an empty HOME, in 624 s beside an ECO route, and a clean clone of commit 4168a2e, with an empty HOME, in 570 s beside a detailed route.
 
 ## Layout of the repository
 
