@@ -81,3 +81,53 @@ enable net from ``rebuffer30088`` ended up 51.3 fF long with a 347.6 ps slew
 at SS (a probe of the database on its global route: -23.6 ps, with 115.8 ps
 in that one wire). That slew is over the 320 ps limit, so the ECO stage's slew
 repair is the step that must take it.
+
+Detailed route
+--------------
+
+The detailed route started at 22:57. Its first passes went as pass-4's did,
+and its repair passes then slowed in the same way::
+
+   Number of violations: 34624, 7911, 7155, 1158, 596, 451, 373, 365, 351 (passes 0 to 8)
+
+The router's report after its fifth pass (``5_route_drc.rpt-5.rpt``) puts 423
+of the 451 markers in one 8 x 7 um window at the top of the west column
+(x = 10.0 to 18.1 um, y = 131.4 to 138.0 um), on the AHB block's nets, the
+``hclk`` tree's gated branches (``u_regs.u_host.g_group[6].group_clock`` and
+``transfer_clock``), ``score_in`` stems into ``u_score.stage_1_q`` and hold
+buffers. The R pins, where all of pass-4's late markers lay, have none.
+
+The cells of the 12 x 12 um square round that window (x = 8 to 20 um,
+y = 128 to 140 um) cover this much of it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - pass-4
+     - pass-5
+   * - After placement (``3_place.odb``)
+     - -
+     - 91% (806 cells, 485 of them synthesized logic)
+   * - After the tree (``4_cts.odb``)
+     - -
+     - 99% (792 cells, 72 of them clock cells)
+   * - After the global route (``5_1_grt.odb``)
+     - 98% (782 cells)
+     - 99% (789 cells)
+
+The square is full before the tree is built. Global placement spreads the
+cells to a target density of 0.55 before ``score_place.tcl`` moves the 1,152
+registers of score stages 1 and 2 to their rows in the west column, and
+detailed placement then packs the AHB logic that the placer had put there
+round them, next to the AHB pins. The tree and its repair fill the rest. The
+next step is to place the score registers before global placement, so that it
+spreads the AHB and ``hclk`` logic round them, or to cap the density of that
+corner, and to judge the change by the square's density after placement and
+the route's markers there.
+
+The route was still in its ninth pass at 01:45, with about 10 violations fewer
+a pass at about 10 minutes a pass. An ECO round that routes the block again
+takes about as long as this route, and the final stage and sign-off run
+another hour, so pass-5 cannot give a sign-off record in the time left. It has
+no route, ECO, final stage, sign-off record, stage-margin record or views.
