@@ -118,7 +118,8 @@ y = 128 to 140 um) cover this much of it:
 
 The square is full before the tree is built. Global placement spreads the
 cells to a target density of 0.55 before ``score_place.tcl`` moves the 1,152
-registers of score stages 1 and 2 to their rows in the west column, and
+registers of score stages 1 and 2, with the 2,359 buffers and inverters on
+their stems, to their rows in the west column (``3_3_place_gp.log``), and
 detailed placement then packs the AHB logic that the placer had put there
 round them, next to the AHB pins. The tree and its repair fill the rest. The
 next step is to place the score registers before global placement, so that it
