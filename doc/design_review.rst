@@ -324,3 +324,15 @@ table. A row whose run has not been made says so.
      - The final stage writes each such end segment as a path of its own in
        ``6_final.def`` before the GDS is streamed.
      - gds/wires in the closing run's sign-off
+   * - 32
+     - ``score_place.tcl`` moves the 1,152 registers of score stages 1 and
+       2 and their stems' 2,359 buffers and inverters into the west column
+       after global placement, so detailed placement packs the AHB logic
+       there round them. The 12 x 12 um square at the column's top holds
+       cells over 91% of its area after placement and 99% after the tree,
+       and pass-5's detailed route stalled there (423 of 451 markers after
+       its fifth pass).
+     - high
+     - Not fixed yet. Placing the score registers before global placement,
+       or capping the density of that corner, are the candidates.
+     - the square's density after placement and the route's markers there

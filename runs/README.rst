@@ -344,6 +344,15 @@ decided.
      - 72 after 16 passes, 921 after the seventeenth; all in the R channel's pin window
      - 22,387 um2, 82,784 cells at the global route
      - `pass-4.rst`_
+   * - pass-5
+     - make signoff, clean clone of b532616 (R pins spread, ECO routes again from the guides); stopped in the detailed route
+     - +125.7 placement, -14.8 tree, -38.3 global route (func)
+     - -38.3 at the global route
+     - +5.0 FF, +1.8 SS at the global route
+     - 0
+     - 351 after 9 passes, nearly all at the top of the west column
+     - 22,492 um2, 84,124 cells at the global route
+     - `pass-5.rst`_
 
 .. _trial-synthesis.rst: trial-synthesis.rst
 .. _clock-tree.rst: clock-tree.rst
@@ -354,3 +363,4 @@ decided.
 .. _clock-structure.rst: clock-structure.rst
 .. _eco.rst: eco.rst
 .. _pass-4.rst: pass-4.rst
+.. _pass-5.rst: pass-5.rst

@@ -8,7 +8,7 @@ The picture is the final layout of run pass-2n, drawn by `make picture` (`flow/r
 
 ## Status
 
-The design is **not signed off**. The last complete sign-off run is so6 (`runs/eco.rst`): drt-6's route of the clock tree by region (commit 73d5fa2's tree and global-route stages on pass-3's placement), through the filler and final stages without an ECO. It passes clock slew, port skew, IR drop, setup (+35.6 ps), the bench, equivalence and every check of the netlist, and misses hold by 7.4 ps at FF on 13 endpoints and the data slew limit on 56 pins. Its routing and DRC failures came from the net-name stage, which extracted the route before writing it and so took the router's patches off every wire; that stage now writes first. The ECO stage that repairs hold and slew on the extraction itself (+5.0 ps at FF, 0 slew pins in its own view on drt-6's route) has not yet finished a route: each of the router's first three passes visits the whole block, about 70 minutes a round. The latest closing run, pass-4 (`make signoff` from a clean clone of commit 1a57429, `runs/pass-4.rst`), rebuilt tree-7, tree-8 and grt-8g exactly: 585 ps of clock latency at SS, setup +9.8 ps after the tree and +20.5 ps after the global route with hold met there (+1.4 ps at FF), no clock net over a macro, no overflow. Its detailed route did not converge on the R channel's pins, where 761 of 1,236 cells in a 10 x 15 um window are hold buffers on the input stems (72 violations after 16 passes, 921 after the seventeenth), and it was stopped there, so it has no sign-off record. The RTL is frozen, and with it the outline: a 293.76 x 146.88 um die (43,147 um2) at 46.3% starting utilization (`flow/outline.mk`). Every open item is listed in `signoff/pending`. The table below is still pass-2n's; the runs table in `runs/README.rst` has every later run.
+The design is **not signed off**. The last complete sign-off run is so6 (`runs/eco.rst`): drt-6's route of the clock tree by region (commit 73d5fa2's tree and global-route stages on pass-3's placement), through the filler and final stages without an ECO. It passes clock slew, port skew, IR drop, setup (+35.6 ps), the bench, equivalence and every check of the netlist, and misses hold by 7.4 ps at FF on 13 endpoints and the data slew limit on 56 pins. Its routing and DRC failures came from the net-name stage, which extracted the route before writing it and so took the router's patches off every wire; that stage now writes first. The ECO stage that repairs hold and slew on the extraction itself (+5.0 ps at FF, 0 slew pins in its own view on drt-6's route) has not yet finished a route: each of the router's first three passes visits the whole block, about 70 minutes a round. The latest closing run, pass-5 (`make signoff` from a clean clone of commit b532616, `runs/pass-5.rst`), spreads the R channel's data pins over the whole centre gap, which cured pass-4's stall at those pins and met the placement margin for the first time (+125.7 ps against +120). Its tree stage (-14.8 ps) and global route (-38.3 ps, one clock gate enable) miss their margins, with hold met at the global route (+5.0 ps at FF) and no overflow. Its detailed route stalled instead at the top of the west column, where the cells already cover 91% of a 12 x 12 um square after placement, because the score registers move into that column after global placement (351 violations after nine passes), and it was stopped there, so it has no sign-off record either. The RTL is frozen, and with it the outline: a 293.76 x 146.88 um die (43,147 um2) at 46.3% starting utilization (`flow/outline.mk`). Every open item is listed in `signoff/pending`. The table below is still pass-2n's; the runs table in `runs/README.rst` has every later run.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
@@ -83,5 +83,6 @@ make picture                  # the final layout's cells coloured by unit
 - The specification's figures that rest on the SRAM views (the 218 ps read, the 50 ps hold, 4 mW a macro) are estimates, because the macros have typical-only timing and no characterized power.
 - Two clock gates take their enables from the R channel inputs (`u_fetch.u_ingress_gate` and `u_fetch.u_error_gate`), unlike the specification's rule that a gate's enable comes from a register or one gate after one. Timing meets, but the error gate's enable was the worst path after the tree in cts-8 (+63.2 ps), so registering the response ahead of it is the first RTL change that a report would justify.
 - The tree by region has about 240 ps more latency at SS than the old tree (733 against 491 ps in pass-3), because the west column hangs nine trunk repeaters below a root at the east end of the gap and the balance delays every other region to match. The 5% derates on that latency cost each input's hold about 23 ps at FF and each path between regions about 35 ps of setup at SS, so the tree stage misses its +80 ps margin (-20.9 ps in tree-6). A shorter trunk is the next step (`runs/clock-structure.rst`).
-- With the RC fit now absorbing routed length, the placement estimate is much more pessimistic: tree-7's placement stands at +51.1 ps with the new fit, where pass-3's stood at +118.1 ps with the old one, against the +120 ps margin; the scheduler's pointer checks, the fetch ring pointer and the 32-bit counters are the paths to shorten in the RTL.
-- The ECO stage has not yet finished a route. Three faults stopped it on drt-6 and are fixed (`runs/eco.rst`): the net-name and ECO stages extracted before writing, which took the router's patches off every wire (drt-6's sign-off run and eco-4 failed routing and DRC on markers the router had counted as 0); the detailed router laid tracks on every net's guide over the wires already there (1.66 million violations); and the resizer's commands estimated every net again from placement, so the repair missed 48 of the extraction's 56 slew pins. Each of the router's first three passes visits the whole block, so a round costs about 70 minutes before any repair pass, and rerouting the nets of the changed cells' neighbours raises the violations that the later passes must clear (36,566 after the first pass with every cell within 1 um, 18,893 with the row neighbours only, 1,702 with none), and both rounds that reached the third pass stopped on the same scan enable pin without an access point (DRT-1231), not yet explained. drt-6's GDS lacked 15 M2 pieces of its database, because KLayout's DEF reader joins a route's 3 nm end segment into the segment before it and loses the extension at the joint; the final stage now writes those segments as paths of their own in the DEF (`flow/final_def_stubs.tcl`), which restored all 15 in a GDS streamed from so6's DEF, and no sign-off run has yet checked a GDS written so.
+- With the RC fit now absorbing routed length, the placement estimate is more pessimistic than before the fit. pass-5's placement meets the +120 ps margin (+125.7 ps, the scheduler's pointer checks) only since the R pins were spread, which moved the fetch ring pointer (+51.1 ps in pass-4) off the gap's west corner. Every input stem needs 20 to 40 ps of hold delay at FF against the mean clock arrival, so the west column holds about 3,200 hold buffers on the `score_in` stems, and their delay at SS limits the tree stage.
+- The top of the west column is overfull. The score registers and their stems' buffers move into the column after global placement, and detailed placement packs the AHB and `hclk` logic round them, to 91% of a 12 x 12 um square after placement and 99% after the tree. pass-5's detailed route stalled there; placing the score registers before global placement is the next step.
+- The ECO stage has not yet finished a route. Three faults stopped it on drt-6 and are fixed (`runs/eco.rst`): the net-name and ECO stages extracted before writing, which took the router's patches off every wire (drt-6's sign-off run and eco-4 failed routing and DRC on markers the router had counted as 0); the detailed router laid tracks on every net's guide over the wires already there (1.66 million violations); and the resizer's commands estimated every net again from placement, so the repair missed 48 of the extraction's 56 slew pins. Each of the router's first three passes visits the whole block whatever the round's size, and both incremental rounds that reached the third pass stopped on the same scan enable pin without an access point (DRT-1231), not yet explained, so a round now routes every signal net again from its guide and costs about as long as the first detailed route (about two hours at 8 threads in pass-5's route); this is not yet seen through a route either. drt-6's GDS lacked 15 M2 pieces of its database, because KLayout's DEF reader joins a route's 3 nm end segment into the segment before it and loses the extension at the joint; the final stage now writes those segments as paths of their own in the DEF (`flow/final_def_stubs.tcl`), which restored all 15 in a GDS streamed from so6's DEF, and no sign-off run has yet checked a GDS written so.
