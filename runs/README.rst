@@ -353,6 +353,15 @@ decided.
      - 351 after 9 passes, nearly all at the top of the west column
      - 22,492 um2, 84,124 cells at the global route
      - `pass-5.rst`_
+   * - place-w1
+     - pass-5's pins, the west column's other cells placed again round the moved score and ingress registers; stopped in global placement
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `pass-5.rst`_
 
 .. _trial-synthesis.rst: trial-synthesis.rst
 .. _clock-tree.rst: clock-tree.rst

@@ -127,6 +127,17 @@ spreads the AHB and ``hclk`` logic round them, or to cap the density of that
 corner, and to judge the change by the square's density after placement and
 the route's markers there.
 
+One quick try at that corner was made on pass-5's pin placement (place-w1).
+After ``score_place.tcl`` and ``ingress_place.tcl``, the 5,495 cells that they
+had moved were fixed, the 1,658 other cells of the west column were taken out
+of the placement, and an incremental global placement was to place them again
+round the fixed ones. Incremental placement first skipped, because every cell
+was placed (GPL-0156), and with those cells taken out it diverged::
+
+   [ERROR GPL-0305] RePlAce diverged during gradient descent calculation, resulting in an invalid step length (Inf or NaN).
+
+The try is not in the flow.
+
 The route was still in its ninth pass at 01:45, with about 10 violations fewer
 a pass at about 10 minutes a pass. An ECO round that routes the block again
 takes about as long as this route, and the final stage and sign-off run
