@@ -331,7 +331,7 @@ table. A row whose run has not been made says so.
        there round them. The 12 x 12 um square at the column's top holds
        cells over 91% of its area after placement and 99% after the tree,
        and pass-5's detailed route stalled there (423 of 451 markers after
-       its fifth pass).
+       its fifth pass, 42 of 47 after its fifteenth).
      - high
      - Not fixed yet. Placing the score registers before global placement,
        or capping the density of that corner, are the candidates.

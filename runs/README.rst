@@ -350,7 +350,7 @@ decided.
      - -38.3 at the global route
      - +5.0 FF, +1.8 SS at the global route
      - 0
-     - 351 after 9 passes, nearly all at the top of the west column
+     - 46 after 17 passes, 42 of the 47 after the fifteenth at the top of the west column
      - 22,492 um2, 84,124 cells at the global route
      - `pass-5.rst`_
    * - place-w1

@@ -88,14 +88,15 @@ Detailed route
 The detailed route started at 22:57. Its first passes went as pass-4's did,
 and its repair passes then slowed in the same way::
 
-   Number of violations: 34624, 7911, 7155, 1158, 596, 451, 373, 365, 351 (passes 0 to 8)
+   Number of violations: 34624, 7911, 7155, 1158, 596, 451, 373, 365, 351, 247, 132, 68, 58, 57, 57, 47, 46 (passes 0 to 16)
 
 The router's report after its fifth pass (``5_route_drc.rpt-5.rpt``) puts 423
 of the 451 markers in one 8 x 7 um window at the top of the west column
 (x = 10.0 to 18.1 um, y = 131.4 to 138.0 um), on the AHB block's nets, the
 ``hclk`` tree's gated branches (``u_regs.u_host.g_group[6].group_clock`` and
 ``transfer_clock``), ``score_in`` stems into ``u_score.stage_1_q`` and hold
-buffers. The R pins, where all of pass-4's late markers lay, have none.
+buffers. The reports after the tenth and fifteenth passes put 127 of 132 and 42 of 47
+markers in the same 10 um square. The R pins, where all of pass-4's late markers lay, have none.
 
 The cells of the 12 x 12 um square round that window (x = 8 to 20 um,
 y = 128 to 140 um) cover this much of it:
@@ -138,8 +139,8 @@ was placed (GPL-0156), and with those cells taken out it diverged::
 
 The try is not in the flow.
 
-The route was still in its ninth pass at 01:45, with about 10 violations fewer
-a pass at about 10 minutes a pass. An ECO round that routes the block again
-takes about as long as this route, and the final stage and sign-off run
-another hour, so pass-5 cannot give a sign-off record in the time left. It has
-no route, ECO, final stage, sign-off record, stage-margin record or views.
+pass-5 was stopped at 02:58, after 17 passes and 4 h 1 min of
+detailed routing (46 violations after the last), since an ECO round that
+routes the block again takes about as long as this route, and the final stage
+and sign-off run another hour, which the time left could not hold. It has no
+route, ECO, final stage, sign-off record, stage-margin record or views.

@@ -8,7 +8,7 @@ The picture is the final layout of run pass-2n, drawn by `make picture` (`flow/r
 
 ## Status
 
-The design is **not signed off**. The last complete sign-off run is so6 (`runs/eco.rst`): drt-6's route of the clock tree by region (commit 73d5fa2's tree and global-route stages on pass-3's placement), through the filler and final stages without an ECO. It passes clock slew, port skew, IR drop, setup (+35.6 ps), the bench, equivalence and every check of the netlist, and misses hold by 7.4 ps at FF on 13 endpoints and the data slew limit on 56 pins. Its routing and DRC failures came from the net-name stage, which extracted the route before writing it and so took the router's patches off every wire; that stage now writes first. The ECO stage that repairs hold and slew on the extraction itself (+5.0 ps at FF, 0 slew pins in its own view on drt-6's route) has not yet finished a route: each of the router's first three passes visits the whole block, about 70 minutes a round. The latest closing run, pass-5 (`make signoff` from a clean clone of commit b532616, `runs/pass-5.rst`), spreads the R channel's data pins over the whole centre gap, which cured pass-4's stall at those pins and met the placement margin for the first time (+125.7 ps against +120). Its tree stage (-14.8 ps) and global route (-38.3 ps, one clock gate enable) miss their margins, with hold met at the global route (+5.0 ps at FF) and no overflow. Its detailed route stalled instead at the top of the west column, where the cells already cover 91% of a 12 x 12 um square after placement, because the score registers move into that column after global placement (351 violations after nine passes), and it was stopped there, so it has no sign-off record either. The RTL is frozen, and with it the outline: a 293.76 x 146.88 um die (43,147 um2) at 46.3% starting utilization (`flow/outline.mk`). Every open item is listed in `signoff/pending`. The table below is still pass-2n's; the runs table in `runs/README.rst` has every later run.
+The design is **not signed off**. The last complete sign-off run is so6 (`runs/eco.rst`): drt-6's route of the clock tree by region (commit 73d5fa2's tree and global-route stages on pass-3's placement), through the filler and final stages without an ECO. It passes clock slew, port skew, IR drop, setup (+35.6 ps), the bench, equivalence and every check of the netlist, and misses hold by 7.4 ps at FF on 13 endpoints and the data slew limit on 56 pins. Its routing and DRC failures came from the net-name stage, which extracted the route before writing it and so took the router's patches off every wire; that stage now writes first. The ECO stage that repairs hold and slew on the extraction itself (+5.0 ps at FF, 0 slew pins in its own view on drt-6's route) has not yet finished a route: each of the router's first three passes visits the whole block, about 70 minutes a round. The latest closing run, pass-5 (`make signoff` from a clean clone of commit b532616, `runs/pass-5.rst`), spreads the R channel's data pins over the whole centre gap, which cured pass-4's stall at those pins and met the placement margin for the first time (+125.7 ps against +120). Its tree stage (-14.8 ps) and global route (-38.3 ps, one clock gate enable) miss their margins, with hold met at the global route (+5.0 ps at FF) and no overflow. Its detailed route stalled instead at the top of the west column, where the cells already cover 91% of a 12 x 12 um square after placement, because the score registers move into that column after global placement (46 violations after 17 passes and four hours), and it was stopped there, so it has no sign-off record either. The RTL is frozen, and with it the outline: a 293.76 x 146.88 um die (43,147 um2) at 46.3% starting utilization (`flow/outline.mk`). Every open item is listed in `signoff/pending`. The table below is still pass-2n's; the runs table in `runs/README.rst` has every later run.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
