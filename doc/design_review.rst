@@ -333,6 +333,12 @@ table. A row whose run has not been made says so.
        and pass-5's detailed route stalled there (423 of 451 markers after
        its fifth pass, 42 of 47 after its fifteenth).
      - high
-     - Not fixed yet. Placing the score registers before global placement,
-       or capping the density of that corner, are the candidates.
-     - the square's density after placement and the route's markers there
+     - Fixed in the flow. After global placement ``ahb_place.tcl`` shifts the
+       AHB block's ``hclk`` logic (918 cells, 132 um2) as one piece into the
+       empty band below the column, before the score stages are placed. On
+       pass-5's floorplan the square then holds 46% after placement
+       (place-w2). A hard blockage over the column during global placement
+       (place-b1) sent that logic into bank 0's channel and the centre gap
+       instead, and is not used.
+     - the square's density after placement (place-w2) and the closing run's
+       markers there

@@ -529,7 +529,7 @@ column. The densities below are those of the trial placement.
      - Density (estimate)
    * - west column
      - 24 um
-     - AHB block and ``hclk`` logic, score stages 1 and 2
+     - core side of the register block, score stages 1 and 2
      - 21%
    * - bank pair
      - 43.44 um
@@ -547,7 +547,8 @@ column. The densities below are those of the trial placement.
      - 19%
    * - band, y = 2.16 to 60.72 um
      - 289.44 um
-     - bank read registers, crossbar bus, port registers
+     - bank read registers, crossbar bus, port registers, and below the west
+       column the AHB block's ``hclk`` logic
      - 14%
 
 Each bank is a pair of macros whose pin edges face one 10 um channel. The
@@ -570,6 +571,21 @@ The credit and ack input registers sit in the centre gap, next to the port
 queues, because the 500 ps input budget leaves about 440 ps, which carries a
 signal 150 um from the south edge. The release loop (ack register to
 slot-free register in one cycle) then stays inside the gap.
+
+The AHB block's ``hclk`` logic (the ``hclk`` registers and clock gates and
+the logic that feeds them and the AHB outputs, about 920 cells and 130 um2)
+sits in the band below the west column. Global placement puts it beside the
+AHB pins at the top of the column, where the score stages and their stems'
+hold buffers later fill the rows. Left there, one 12 x 12 um square at the
+column's top was 91% full after placement and 99% after the tree, and the
+detailed route stalled on it (pass-5). After global placement the flow
+therefore shifts that logic down as one piece, by whole row pairs, until its
+top lies a row below the macros' halo, before the score stages are placed. The
+AHB signals then run about 85 um down the column on M5 and M7, which the
+1.0 ns budgets of a 2.5 ns cycle easily allow. The core side of the register
+block (the working copies, counters and synchronizers on ``core_clk``) stays
+where global placement puts it, since the counters take events from the whole
+block.
 
 The kit's tap insertion gives no taps to rows narrower than 14 um beside a
 macro. The channels and the east column are narrower, and the floorplan script
@@ -810,8 +826,9 @@ east side of the centre gap to the band's top edge at the middle of the row,
 then west and east along that edge with a repeater every 40 um. Each branch
 buffer beside the macros hangs on the nearest repeater below its mouth, and
 the centre gap's branch on the first repeater in the gap. ``hclk`` has its
-loads in the west column only, and its root buffer beside its pin drives them
-directly.
+loads in the band below the west column only. Its root buffer beside its pin
+drives them through the tree that the tree builder builds below it, and the
+root's net runs straight down the column, so that it crosses no macro.
 
 A clock gate whose registers lie in more than one region is cloned, one clone
 a region, before the tree is built. The clones share the gate's enable and

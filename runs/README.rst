@@ -362,6 +362,33 @@ decided.
      - -
      - -
      - `pass-5.rst`_
+   * - place-b1
+     - pass-5's floorplan, a placement blockage over the west column during global placement; placement only
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `place-w2.rst`_
+   * - place-w2a
+     - pass-5's floorplan, the whole register block moved to the band below the west column; placement only
+     - -197.0 (flow's report, scan enable free)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `place-w2.rst`_
+   * - place-w2
+     - pass-5's floorplan, the ``hclk`` logic moved to the band below the west column; placement only
+     - +123.4 placement (func)
+     - -
+     - -
+     - -
+     - -
+     - 21,239 um2 placed, 72,649 cells
+     - `place-w2.rst`_
 
 .. _trial-synthesis.rst: trial-synthesis.rst
 .. _clock-tree.rst: clock-tree.rst
@@ -373,3 +400,4 @@ decided.
 .. _eco.rst: eco.rst
 .. _pass-4.rst: pass-4.rst
 .. _pass-5.rst: pass-5.rst
+.. _place-w2.rst: place-w2.rst
