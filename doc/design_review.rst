@@ -12,7 +12,11 @@ reviewer, who read the requirements, the specification and the flow scripts
 of that tree, and worked its cases by hand. Its first finding, that the
 trunk's nets might not be marked as clock nets and so escape the slew repair,
 does not hold: the tree-3 run's list of clock nets over the slew aim names
-them. The design carries every fix except where a row says otherwise.
+them. Rows 27 to 32 come from the records of later runs. Rows 33 to 37 come
+from one further reviewer, who read the requirements, the specification and
+the flow scripts that move the ``hclk`` logic into the band below the west
+column, and worked their cases by hand. The design carries every fix except
+where a row says otherwise.
 
 The last column names the run that must show each fix works. Bench runs are
 the testbench's ``+test=NAME`` runs. The Murphi models ``slot_messages`` and
@@ -342,3 +346,49 @@ table. A row whose run has not been made says so.
        instead, and is not used.
      - the square's density after placement (place-w2) and the closing run's
        markers there
+   * - 33
+     - With the ``hclk`` loads in the band, its root buffer beside the pin at
+       the column's top would drive them over about 92 um of unrepeated
+       wire, near 100 ps at SS against the 60 ps clock-path limit, and the
+       tree stage's slew repair splits loads, not wire.
+     - medium
+     - A clock whose loads lie in one region gets a feed buffer among them
+       and a repeater at least every 60 um from the root, straight down the
+       column.
+     - the tree stage's log of the feed, and clock_slew in the closing run's
+       sign-off
+   * - 34
+     - The fan-in of the ``hclk`` synchronizer that reports the core reset
+       reaches the core reset's buffers, which also serve ``core_clk``
+       registers at the column's top. Moved 85 um down, they would add about
+       170 um to those 1 GHz reset paths.
+     - low
+     - A cell that also drives logic outside the ``hclk`` set is not moved
+       (20 cells on pass-5's placement).
+     - the count that ``ahb_place.tcl`` prints
+   * - 35
+     - The tree stage's one-region test for ``hclk`` passes loads anywhere
+       in the band, under bank 0 too, where the root's net could cross the
+       macro on M6. It runs at the tree stage, which CI does not reach.
+     - low
+     - ``ahb_place.tcl``, which CI runs, stops the flow unless every
+       ``hclk`` register and clock gate lies in the band west of the macro
+       row, and the tree stage stops on a load east of the column.
+     - seen to stop on a register moved into the centre gap
+   * - 36
+     - The shift is set by the moved logic's top alone, so a tall piece could
+       land below the core, and a cell tested by its lower edge at the
+       macro row's bottom could stay in the column.
+     - low
+     - Cells are tested by their centres, and the flow stops if the moved
+       logic reaches below the core.
+     - the span that ``ahb_place.tcl`` prints
+   * - 37
+     - The specification still placed the ``hclk`` flops in the west column
+       and counted about 80 wires for the column's link to the centre. With
+       the core side of the register block in the column, the link carries
+       the working copies and status, about 160 wires, and M6 over the row
+       is 81% used, not 75%.
+     - low
+     - The specification's clock and track budget sections are corrected.
+     - -

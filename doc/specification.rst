@@ -697,8 +697,8 @@ rails in 56 um). A cut track is useless to a bus that crosses the block.
      -
      -
      - 1,249
-     - as above and about 80
-     - 932, 75%
+     - as above and about 160
+     - 1,012, 81%
    * - band, M4
      - 56 / 0.048 = 1,166
      - 207 x 2 = 414
@@ -719,13 +719,14 @@ rails in 56 um). A cut track is useless to a bus that crosses the block.
      - 75%
 
 Against the plain track counts the two regions come to 63% and 57%. With the
-power shapes counted they come to 68% to 75% and 75%, which is already above
+power shapes counted they come to 68% to 81% and 75%, which is already above
 the 70% that the trial global route must not much exceed. The write data needs
 one 256-bit bus on each side of the gap, ending at the channel of the outer
 bank. The outermost macros therefore carry only the score bus and, in the
-west, the link between the AHB block and the centre (about 80 wires for the
-transfer register, response data and status), which has to cross banks 0 and
-1 on M6.
+west, the link between the register block's core side at the column's top
+and the centre (about 160 wires, mostly the working copies of the group maps
+and slot limits, the counters' events and the status), which has to cross
+banks 0 and 1 on M6.
 
 The global-route adjustments are set per layer in place of the kit's blanket
 0.25. Power shapes are obstructions that the router already sees, and each
@@ -786,8 +787,8 @@ Clocks
 ------
 
 ``core_clk`` (1.0 GHz) clocks about 9,600 flops, the eight SRAMs and about 80
-clock gates. ``hclk`` (400 MHz) clocks about 220 flops, all in the west
-column. The two clocks are asynchronous, and no path is timed between them
+clock gates. ``hclk`` (400 MHz) clocks about 220 flops, all in the band
+below the west column. The two clocks are asynchronous, and no path is timed between them
 except the bounds on the crossings below.
 
 Clock gates are instantiated in the RTL through the ``clock_gate`` wrapper,
@@ -826,9 +827,12 @@ east side of the centre gap to the band's top edge at the middle of the row,
 then west and east along that edge with a repeater every 40 um. Each branch
 buffer beside the macros hangs on the nearest repeater below its mouth, and
 the centre gap's branch on the first repeater in the gap. ``hclk`` has its
-loads in the band below the west column only. Its root buffer beside its pin
-drives them through the tree that the tree builder builds below it, and the
-root's net runs straight down the column, so that it crosses no macro.
+loads in the band below the west column only, about 90 um below its pin. Its
+root buffer beside the pin drives a feed buffer among the loads through a
+repeater at least every 60 um straight down the column, so that no clock net
+crosses a macro and none is long enough to break the slew limit (about 100 ps
+at SS for 94 um unrepeated). The tree builder builds the tree below the feed
+buffer.
 
 A clock gate whose registers lie in more than one region is cloned, one clone
 a region, before the tree is built. The clones share the gate's enable and

@@ -214,21 +214,63 @@ foreach clock_port {core_clk hclk} {
     dict lappend by_region [load_region $iterm] $iterm
   }
 
-  # Only core_clk has a trunk. hclk's logic lies in the west column, and a load elsewhere would
-  # send its root's net across the macros.
-  if {$clock_port ne "core_clk" && [dict size $by_region] > 1} {
-    error "cts: $clock_port has loads in [join [dict keys $by_region] {, }], not in one region"
+  # Only core_clk has a trunk. hclk's logic lies in the band below the west column, and a load
+  # elsewhere or east of the column would send its root's net across the macros.
+  if {$clock_port ne "core_clk"} {
+    if {[dict size $by_region] > 1} {
+      error "cts: $clock_port has loads in [join [dict keys $by_region] {, }], not in one region"
+    }
+    foreach iterm [lindex [dict values $by_region] 0] {
+      lassign [inst_centre [$iterm getInst]] x y
+      if {$x > [lindex $edges 0 0]} {
+        error [format "cts: %s load %s at x = %.1f um lies east of the west column" $clock_port [$iterm getName] $x]
+      }
+    }
   }
 
-  # Put a root buffer beside the clock pin, so that the port net stays short. A clock whose loads
-  # lie in one region needs nothing more.
+  # Put a root buffer beside the clock pin, so that the port net stays short
   set root_location [clamp_to_region [region_of $pin_x $pin_y] $pin_x [expr {$pin_y - 2.0}] 2.0]
   set root ${clock_port}_root
+
+  # A clock whose loads lie in one region gets a feed buffer among them, and a repeater at least
+  # every 60 um between it and the root. hclk's root stands at the top of the west column and
+  # its loads about 90 um below, and unrepeated that net would be about 100 ps at SS.
   if {[dict size $by_region] == 1} {
-    insert_clock_buffer $trunk_cell $clock_port [lindex [dict values $by_region] 0] $root_location $root
-    lappend ::cts_tree_nets ${root}_net
-    puts [format "cts: %s at (%.1f, %.1f) drives the %d clock pins of %s" $root {*}$root_location \
-      [llength [lindex [dict values $by_region] 0]] [dict keys $by_region]]
+    set region [lindex [dict keys $by_region] 0]
+    set loads [lindex [dict values $by_region] 0]
+    set x_sum 0.0
+    set y_sum 0.0
+    foreach load $loads {
+      lassign [inst_centre [$load getInst]] x y
+      set x_sum [expr {$x_sum + $x}]
+      set y_sum [expr {$y_sum + $y}]
+    }
+    lassign [clamp_to_region $region [expr {$x_sum / [llength $loads]}] [expr {$y_sum / [llength $loads]}] 2.0] centre_x centre_y
+    lassign $root_location root_x root_y
+    set distance [expr {abs($centre_x - $root_x) + abs($centre_y - $root_y)}]
+    set segments [expr {max(1, int(ceil($distance / 60.0)))}]
+    if {$segments == 1} {
+      insert_clock_buffer $trunk_cell $clock_port $loads $root_location $root
+      lappend ::cts_tree_nets ${root}_net
+      puts [format "cts: %s at (%.1f, %.1f) drives the %d clock pins of %s" $root {*}$root_location [llength $loads] $region]
+      continue
+    }
+    set feed ${clock_port}_feed
+    insert_clock_buffer $branch_cell $clock_port $loads [list $centre_x $centre_y] $feed
+    lappend ::cts_tree_nets ${feed}_net
+    puts [format "cts: %s at (%.1f, %.1f) drives the %d clock pins of %s" $feed $centre_x $centre_y [llength $loads] $region]
+    set next $feed
+    for {set k [expr {$segments - 1}]} {$k >= 1} {incr k -1} {
+      set fraction [expr {double($k) / $segments}]
+      set location [list [expr {$root_x + $fraction * ($centre_x - $root_x)}] [expr {$root_y + $fraction * ($centre_y - $root_y)}]]
+      set repeater ${clock_port}_repeater_$k
+      insert_clock_buffer $trunk_cell $clock_port [iterms_of $next] $location $repeater
+      puts [format "cts: %s at (%.1f, %.1f) drives %s" $repeater {*}$location $next]
+      set next $repeater
+    }
+    insert_clock_buffer $trunk_cell $clock_port [iterms_of $next] $root_location $root
+    puts [format "cts: %s at (%.1f, %.1f), %.1f um from the %s pin, drives %s over %.1f um in %d segments" $root {*}$root_location \
+      [expr {abs($root_x - $pin_x) + abs($root_y - $pin_y)}] $clock_port $next $distance $segments]
     continue
   }
 
