@@ -389,6 +389,15 @@ decided.
      - -
      - 21,239 um2 placed, 72,649 cells
      - `place-w2.rst`_
+   * - pass-6
+     - make signoff, clean clone of ff13e57 (the ``hclk`` logic below the west column, ``hclk`` fed down the column); detailed route clean, ECO stage routing again
+     - +127.3 placement, +55.7 tree, +51.5 global route, +51.9 detailed route (func)
+     - 0 at the detailed route
+     - -6.0 FF, +3.8 SS on the detailed route's extraction, before the ECO
+     - 0
+     - 0 after 8 passes
+     - 22,416 um2, 83,302 cells at the detailed route
+     - `pass-6.rst`_
 
 .. _trial-synthesis.rst: trial-synthesis.rst
 .. _clock-tree.rst: clock-tree.rst
@@ -401,3 +410,4 @@ decided.
 .. _pass-4.rst: pass-4.rst
 .. _pass-5.rst: pass-5.rst
 .. _place-w2.rst: place-w2.rst
+.. _pass-6.rst: pass-6.rst
