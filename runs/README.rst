@@ -398,6 +398,15 @@ decided.
      - 0 after 8 passes
      - 22,416 um2, 83,302 cells at the detailed route
      - `pass-6.rst`_
+   * - tree-r1
+     - pass-6's placement inputs at 4 threads, the core reset synchronizer fixed at the foot of the centre gap during global placement; tree stage only
+     - +65.2 tree (func, the stage's own report)
+     - 0 at the tree
+     - -33.5 FF after the tree
+     - -
+     - -
+     - 22,208 um2, 81,110 cells after the tree
+     - `pass-6.rst`_
 
 .. _trial-synthesis.rst: trial-synthesis.rst
 .. _clock-tree.rst: clock-tree.rst

@@ -87,6 +87,17 @@ trunk. Placing the core reset synchronizer at the middle of the
 block, or giving each region a registered copy of the reset, are the
 candidates. Neither is in this run.
 
+One trial of the first (tree-r1) reran pass-6's placement and tree steps from
+its ``3_2_place_iop.odb`` at 4 threads, with the two synchronizer flops fixed
+at the foot of the centre gap, (154.4, 56.7) um, while global placement ran.
+Port 7's gate enable rose to +72.5 ps, and the tree stage was then limited by
+the tracker's presence gate enables (``u_tracker.g_slot[2].u_presence_gate.u_icg_band/ENA``,
++65.2 ps). Its hold after the stage was -33.5 ps at FF with 6,092 hold
+buffers, against pass-6's -17.3 ps with 7,635. Every endpoint under +80 ps in
+both is a clock gate enable or a register of the scheduler's ports, and a gate's clock
+pin sits above its registers' leaves, so the gate enables are the common
+limit. The trial is not in the flow.
+
 The ``hclk`` tree came out as the specification plans::
 
    cts: hclk_feed at (20.8, 51.9) drives the 73 clock pins of band
