@@ -140,7 +140,7 @@ and hold under its 5 ps margin at 183 endpoints::
 It therefore routes every signal net again in detail from its guide, which
 began at about 07:10. Legalization moved no cell more than 12.6 um. This
 route converges more slowly than the first: after its first four passes it
-stood at 36,796, 5,111, 3,866 and about 3,600 violations, against the first
+stood at 36,796, 5,111, 3,866 and 1,285 violations, against the first
 route's 30,758, 6,235, 5,288 and 232, and each pass took longer while a
 placement trial and CI shared the machine. Where its markers lie has not yet
 been read. At the time of writing the round was still routing, so pass-6 has

@@ -8,7 +8,7 @@ The picture is the final layout of run pass-2n, drawn by `make picture` (`flow/r
 
 ## Status
 
-The design is **not signed off**. The last complete sign-off run is so6 (`runs/eco.rst`): drt-6's route of the clock tree by region, through the filler and final stages without an ECO. It passes clock slew, port skew, IR drop, setup (+35.6 ps), the bench, equivalence and every check of the netlist, and misses hold by 7.4 ps at FF on 13 endpoints and the data slew limit on 56 pins. The closing run pass-6 (`make signoff` from a clean clone of commit ff13e57, `runs/pass-6.rst`) moves the AHB block's `hclk` logic out of the top of the west column into the band below it, which cured pass-5's stall there: its detailed route ended clean after 8 passes and 1 h 44 min. It meets the placement margin (+127.3 ps against +120) and the global-route margin (+51.5 ps against +40) and misses the tree stage's (+55.7 ps against +80, one clock gate enable fed by the core reset synchronizer across the block). On the detailed route's extraction setup is met at +51.9 ps and hold is -6.0 ps at FF, which the ECO stage repairs with 183 hold buffers and 6 slew buffers before it routes the block again. That second route converges more slowly than the first (about 3,600 violations after four passes, against 232), and the run had not reached its final stage and sign-off when this was written. The RTL is frozen, and with it the outline: a 293.76 x 146.88 um die (43,147 um2) at 46.3% starting utilization (`flow/outline.mk`). Every open item is listed in `signoff/pending`. The table below is still pass-2n's; the runs table in `runs/README.rst` has every later run.
+The design is **not signed off**. The last complete sign-off run is so6 (`runs/eco.rst`): drt-6's route of the clock tree by region, through the filler and final stages without an ECO. It passes clock slew, port skew, IR drop, setup (+35.6 ps), the bench, equivalence and every check of the netlist, and misses hold by 7.4 ps at FF on 13 endpoints and the data slew limit on 56 pins. The closing run pass-6 (`make signoff` from a clean clone of commit ff13e57, `runs/pass-6.rst`) moves the AHB block's `hclk` logic out of the top of the west column into the band below it, which cured pass-5's stall there: its detailed route ended clean after 8 passes and 1 h 44 min. It meets the placement margin (+127.3 ps against +120) and the global-route margin (+51.5 ps against +40) and misses the tree stage's (+55.7 ps against +80, one clock gate enable fed by the core reset synchronizer across the block). On the detailed route's extraction setup is met at +51.9 ps and hold is -6.0 ps at FF, which the ECO stage repairs with 183 hold buffers and 6 slew buffers before it routes the block again. That second route converges more slowly than the first (1,285 violations after four passes, against 232), and the run had not reached its final stage and sign-off when this was written. The RTL is frozen, and with it the outline: a 293.76 x 146.88 um die (43,147 um2) at 46.3% starting utilization (`flow/outline.mk`). Every open item is listed in `signoff/pending`. The table below is still pass-2n's; the runs table in `runs/README.rst` has every later run.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
