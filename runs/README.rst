@@ -390,7 +390,7 @@ decided.
      - 21,239 um2 placed, 72,649 cells
      - `place-w2.rst`_
    * - pass-6
-     - make signoff, clean clone of ff13e57 (the ``hclk`` logic below the west column, ``hclk`` fed down the column); detailed route clean, ECO stage routing again
+     - make signoff, clean clone of ff13e57 (the ``hclk`` logic below the west column, ``hclk`` fed down the column); detailed route clean, stopped in the ECO stage's route (1,177 violations for four passes)
      - +127.3 placement, +55.7 tree, +51.5 global route, +51.9 detailed route (func)
      - 0 at the detailed route
      - -6.0 FF, +3.8 SS on the detailed route's extraction, before the ECO

@@ -139,9 +139,25 @@ and hold under its 5 ps margin at 183 endpoints::
 
 It therefore routes every signal net again in detail from its guide, which
 began at about 07:10. Legalization moved no cell more than 12.6 um. This
-route converges more slowly than the first: after its first four passes it
-stood at 36,796, 5,111, 3,866 and 1,285 violations, against the first
-route's 30,758, 6,235, 5,288 and 232, and each pass took longer while a
-placement trial and CI shared the machine. Where its markers lie has not yet
-been read. At the time of writing the round was still routing, so pass-6 has
-no final stage, sign-off record or views yet.
+route did not converge::
+
+   Number of violations: 36796, 5111, 3866, 1285, 1187, 1187, 1177, 1177, 1177, 1177 (passes 0 to 9)
+
+against the first route's 30,758, 6,235, 5,288, 232, 73, 1, 1 and 0. The
+count stood at exactly 1,177 for four passes, so the router was no longer
+changing the wires that those markers lie on. In this round the 2,072 clock
+nets keep their wires and lose their guides, since no repair changes them,
+and the router treats a wire without a guide as fixed. A marker between a kept
+clock wire and a new cell's pin, or a pin that the kept wires leave without
+access, is then beyond its reach. That is the likely cause, consistent with
+the two incremental rounds on drt-6 that stopped on a pin without an access
+point (DRT-1231), but the markers' places were not read: the router writes
+its report only at its end. pass-6 was stopped at 10:07 in the eleventh pass,
+so it has no final stage, sign-off record, stage-margin record at sign-off or
+views. Its databases up to the net-name stage (``5_2_route.odb`` and its
+extraction) are kept.
+
+The next step is to route the clock nets again from their guides as well,
+which the sign-off command's notes on closing (``signoff help closing``)
+report took 20 minutes on a smaller ASAP7 block, and to read the ECO route's markers after a few passes before the whole round
+runs.

@@ -8,7 +8,7 @@ The picture is the final layout of run pass-2n, drawn by `make picture` (`flow/r
 
 ## Status
 
-The design is **not signed off**. The last complete sign-off run is so6 (`runs/eco.rst`): drt-6's route of the clock tree by region, through the filler and final stages without an ECO. It passes clock slew, port skew, IR drop, setup (+35.6 ps), the bench, equivalence and every check of the netlist, and misses hold by 7.4 ps at FF on 13 endpoints and the data slew limit on 56 pins. The closing run pass-6 (`make signoff` from a clean clone of commit ff13e57, `runs/pass-6.rst`) moves the AHB block's `hclk` logic out of the top of the west column into the band below it, which cured pass-5's stall there: its detailed route ended clean after 8 passes and 1 h 44 min. It meets the placement margin (+127.3 ps against +120) and the global-route margin (+51.5 ps against +40) and misses the tree stage's (+55.7 ps against +80, one clock gate enable fed by the core reset synchronizer across the block). On the detailed route's extraction setup is met at +51.9 ps and hold is -6.0 ps at FF, which the ECO stage repairs with 183 hold buffers and 6 slew buffers before it routes the block again. That second route converges more slowly than the first (1,285 violations after four passes, against 232), and the run had not reached its final stage and sign-off when this was written. The RTL is frozen, and with it the outline: a 293.76 x 146.88 um die (43,147 um2) at 46.3% starting utilization (`flow/outline.mk`). Every open item is listed in `signoff/pending`. The table below is still pass-2n's; the runs table in `runs/README.rst` has every later run.
+The design is **not signed off**. The last complete sign-off run is so6 (`runs/eco.rst`): drt-6's route of the clock tree by region, through the filler and final stages without an ECO. It passes clock slew, port skew, IR drop, setup (+35.6 ps), the bench, equivalence and every check of the netlist, and misses hold by 7.4 ps at FF on 13 endpoints and the data slew limit on 56 pins. The closing run pass-6 (`make signoff` from a clean clone of commit ff13e57, `runs/pass-6.rst`) moves the AHB block's `hclk` logic out of the top of the west column into the band below it, which cured pass-5's stall there: its detailed route ended clean after 8 passes and 1 h 44 min. It meets the placement margin (+127.3 ps against +120) and the global-route margin (+51.5 ps against +40) and misses the tree stage's (+55.7 ps against +80, one clock gate enable fed by the core reset synchronizer across the block). On the detailed route's extraction setup is met at +51.9 ps and hold is -6.0 ps at FF, which the ECO stage repairs with 183 hold buffers and 6 slew buffers before it routes the block again. That second route did not converge: it stood at exactly 1,177 violations for four passes (the first route reached 0 after 8), and the run was stopped in its eleventh pass, so pass-6 has no final stage or sign-off record. The ECO round keeps the clock nets' wires without guides, which the router treats as fixed, and that is the likely cause (`runs/pass-6.rst`). The RTL is frozen, and with it the outline: a 293.76 x 146.88 um die (43,147 um2) at 46.3% starting utilization (`flow/outline.mk`). Every open item is listed in `signoff/pending`. The table below is still pass-2n's; the runs table in `runs/README.rst` has every later run.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
@@ -85,4 +85,4 @@ make picture                  # the final layout's cells coloured by unit
 - The tree by region has about 240 ps more latency at SS than the old tree (733 against 491 ps in pass-3), because the west column hangs nine trunk repeaters below a root at the east end of the gap and the balance delays every other region to match. The 5% derates on that latency cost each input's hold about 23 ps at FF and each path between regions about 35 ps of setup at SS, so the tree stage misses its +80 ps margin (-20.9 ps in tree-6). A shorter trunk is the next step (`runs/clock-structure.rst`).
 - With the RC fit now absorbing routed length, the placement estimate is more pessimistic than before the fit. pass-5's placement meets the +120 ps margin (+125.7 ps, the scheduler's pointer checks) only since the R pins were spread, which moved the fetch ring pointer (+51.1 ps in pass-4) off the gap's west corner. Every input stem needs 20 to 40 ps of hold delay at FF against the mean clock arrival, so the west column holds about 3,200 hold buffers on the `score_in` stems, and their delay at SS limits the tree stage.
 - The tree stage misses its +80 ps margin in pass-6 on one path (+55.7 ps): the core reset synchronizer sits at the top of the west column, and the reset reaches egress port 7's clock gate enable about 270 um away, where the gate's clock arrives 222 ps before the synchronizer's. A trial that fixed the synchronizer at the foot of the centre gap during global placement (tree-r1) raised that path to +72.5 ps and left the tracker's clock gate enables at +65.2 ps, so the gate enables, whose clocks arrive above their registers' leaves, are the common limit; enables computed a cycle earlier in the RTL, or a registered copy of the reset for each region, are the candidates. The `hclk` logic moved into the band below the west column, and the core side of the register block stays at the column's top, whose square below the old corner still holds 61% after placement.
-- The ECO stage has not yet finished a route. Three faults stopped it on drt-6 and are fixed (`runs/eco.rst`): the net-name and ECO stages extracted before writing, which took the router's patches off every wire (drt-6's sign-off run and eco-4 failed routing and DRC on markers the router had counted as 0); the detailed router laid tracks on every net's guide over the wires already there (1.66 million violations); and the resizer's commands estimated every net again from placement, so the repair missed 48 of the extraction's 56 slew pins. Each of the router's first three passes visits the whole block whatever the round's size, and both incremental rounds that reached the third pass stopped on the same scan enable pin without an access point (DRT-1231), not yet explained, so a round now routes every signal net again from its guide and costs about as long as the first detailed route (1 h 44 min at 8 threads in pass-6); pass-6's ECO round, 195 new or resized cells, is the first to run such a route. drt-6's GDS lacked 15 M2 pieces of its database, because KLayout's DEF reader joins a route's 3 nm end segment into the segment before it and loses the extension at the joint; the final stage now writes those segments as paths of their own in the DEF (`flow/final_def_stubs.tcl`), which restored all 15 in a GDS streamed from so6's DEF, and no sign-off run has yet checked a GDS written so.
+- The ECO stage has not yet finished a route. Three faults stopped it on drt-6 and are fixed (`runs/eco.rst`): the net-name and ECO stages extracted before writing, which took the router's patches off every wire (drt-6's sign-off run and eco-4 failed routing and DRC on markers the router had counted as 0); the detailed router laid tracks on every net's guide over the wires already there (1.66 million violations); and the resizer's commands estimated every net again from placement, so the repair missed 48 of the extraction's 56 slew pins. Each of the router's first three passes visits the whole block whatever the round's size, and both incremental rounds that reached the third pass stopped on the same scan enable pin without an access point (DRT-1231), not yet explained, so a round now routes every signal net again from its guide and costs about as long as the first detailed route (1 h 44 min at 8 threads in pass-6); pass-6's ECO round, 195 new or resized cells, ran such a route for ten passes and stalled at 1,177 violations, probably on the clock wires that the round keeps fixed. drt-6's GDS lacked 15 M2 pieces of its database, because KLayout's DEF reader joins a route's 3 nm end segment into the segment before it and loses the extension at the joint; the final stage now writes those segments as paths of their own in the DEF (`flow/final_def_stubs.tcl`), which restored all 15 in a GDS streamed from so6's DEF, and no sign-off run has yet checked a GDS written so.
