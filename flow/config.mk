@@ -83,6 +83,12 @@ export HOLD_SLACK_MARGIN      = 5
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/grt_post.tcl
 
+# ECO stage
+# route_eco.tcl routes every net again after its repair, so hold is repaired with room for the
+# change that a new route brings. On pass-6 the first detailed route moved hold at FF from
+# +5.0 ps at the global route to -6.0 ps.
+export ECO_HOLD_MARGIN = 12
+
 # Final stage
 # final_def_stubs.tcl rewrites the short route ends of 6_final.def that the GDS stream would lose.
 export POST_FINAL_REPORT_TCL   = $(FLOW_DIR)/final_def_stubs.tcl

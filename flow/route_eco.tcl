@@ -4,9 +4,9 @@
 # and writes 5_2_route.odb again, from which the flow goes on to the filler cells. One round:
 # repair slew and hold on the extraction (eco_repair.tcl), legalize the new and resized cells
 # with every other cell locked, route the changed nets again globally, then in detail, and
-# report on a new extraction. Every signal net is routed again in detail from its guide. The
-# database is written before the new extraction, because extract_parasitics takes the router's
-# patches off the wires.
+# report on a new extraction. Every net, the clock nets too, is routed again in detail from its
+# guide. The database is written before the new extraction, because extract_parasitics takes the
+# router's patches off the wires.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
 set flow_dir $::env(FLOW_DIR)
@@ -44,7 +44,7 @@ source $flow_dir/eco_repair.tcl
 est::set_parasitics_src placement
 set hold_cell [lindex [exec cat $::env(FLOW_TECH_DIR)/hold_buffers.txt] 0]
 eco_repair_slew $reports/5_2_route_eco_slew.rpt BUFx6f_ASAP7_75t_L 30.0 8
-eco_repair_hold $hold_cell $::env(HOLD_SLACK_MARGIN) 40.0
+eco_repair_hold $hold_cell $::env(ECO_HOLD_MARGIN) 40.0
 report_check_types -max_slew -max_capacitance -violators > $reports/5_2_route_eco_limits.rpt
 
 # Legalize the new and resized cells only
@@ -72,22 +72,23 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Take the wires off every signal net, keeping the guides, and route the block again in detail.
-# An incremental round that kept the other nets' wires took as long, since the router's first
-# three passes visit the whole block whatever the round's size (23 to 27 minutes each at 8
-# threads), and both such rounds on drt-6 stopped in the third pass on a pin without an access
-# point (DRT-1231). The clock nets keep their wires, which no repair here changes.
+# Take the wires off every net but the supplies, keeping the guides, and route the block again
+# in detail. An incremental round that kept the other nets' wires took as long, since the
+# router's first three passes visit the whole block whatever the round's size (23 to 27 minutes
+# each at 8 threads), and both such rounds on drt-6 stopped in the third pass on a pin without
+# an access point (DRT-1231). The clock nets lose their wires as well: on pass-6 they kept them
+# without guides, and the route stalled at 1,177 violations for four passes.
 if {[llength $changed_insts]} {
   set destroyed 0
   foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial]} continue
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
       incr destroyed
     }
   }
-  puts "route_eco: wires taken off $destroyed signal nets"
+  puts "route_eco: wires taken off $destroyed nets"
 }
 
 # Route the changed nets globally. The incremental route can stop on a maze-routing heap
@@ -100,21 +101,15 @@ if {[catch {global_route -end_incremental -congestion_report_file $reports/conge
 
 # Route in detail with the flow's own settings, unless nothing changed
 if {[llength $changed_insts]} {
-  # Take the guides off every net that keeps its wires. The detailed router assigns tracks on
-  # every guide it reads and lays them over the wires already there, which ran drt-6's round
-  # of 161 cells to 1.66 million violations.
-  set kept 0
-  set to_route 0
+  set unrouted 0
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
     if {[$net getWire] ne "NULL"} {
-      $net clearGuides
-      incr kept
-    } else {
-      incr to_route
+      error "route_eco: net [$net getName] still has its wire before the detailed route"
     }
+    incr unrouted
   }
-  puts "route_eco: $kept nets keep their wires, $to_route nets to route"
+  puts "route_eco: $unrouted nets to route"
 
   set drt_args [list -output_drc $reports/5_route_eco_drc.rpt -output_maze $results/maze_eco.log -verbose 1]
   foreach {variable flag} {OR_SEED -or_seed OR_K -or_k VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer
