@@ -1,0 +1,77 @@
+The closing run (pass-7)
+========================
+
+pass-7 is ``make signoff`` from a clean clone of commit a52130c, with a build
+folder that started empty, on 8 threads. It began at 11:02. One change
+separates its flow from pass-6's: the ECO round after the detailed route now
+takes the wires off the clock nets as well and routes them again from their
+guides, and it repairs hold to 12 ps (``ECO_HOLD_MARGIN``) in place of the
+flow's 5 ps, because it routes every net again after the repair. pass-6's
+round kept the clock wires without guides and stalled at 1,177 violations
+(``pass-6.rst``). The hold and slew rows of so6 were taken off the pending
+list for this run.
+
+Stages up to the detailed route
+-------------------------------
+
+Every stage up to the detailed route repeats pass-6 exactly, as the flow does
+at a fixed thread count: the same lines in each stage's log and the same cell
+counts. Synthesis, floorplan and placement took 14 minutes, the tree stage
+34 and the global-route stage 22.
+
+::
+
+   ahb: 902 of the 902 hclk logic cells (131.1 um2) moved 85.32 um down, from the west column to the band below it
+   4_cts: func setup WNS 55.7 ps, TNS 0.0 ps at the slow corner; hold WNS -17.3 ps at the fast corner, -2.9 ps at the slow, TNS -775.6 ps
+   5_grt: func setup WNS 51.5 ps, TNS 0.0 ps at the slow corner; hold WNS 5.0 ps at the fast corner, 5.1 ps at the slow, TNS 0.0 ps
+   5_grt: 2072 clock nets, 30754 um routed against 32610 um estimated (0.94), 20 routed over 1.25 times and 10 um past the estimate, 0 with a route over a macro
+
+ECO margin on pass-6's route
+----------------------------
+
+The route of pass-7 is expected to equal pass-6's, so the ECO round's repair
+was tried first on a copy of pass-6's net-name database and its extraction,
+stopped before the detailed route (probe eco-p7). With the new margin the
+round repairs far more endpoints than pass-6's did at 5 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold margin
+     - Endpoints under it at FF or SS (pass-6's route)
+   * - 5 ps
+     - 182
+   * - 8 ps
+     - 745
+   * - 10 ps
+     - 1,376
+   * - 12 ps
+     - 2,467
+   * - 15 ps
+     - 4,350
+
+::
+
+   eco: hold repair, 2503 hold buffers, 0 endpoints left for lack of setup slack
+   route_eco: 2515 new or resized cells
+   max displacement           12.6 u
+   route_eco: wires taken off 85016 nets
+   probe: eco hold buffers by region: band 1160 other 432 gap 432 west 269 east 210
+
+The global route's repair had left most endpoints just above its 5 ps margin,
+so the round's 2,503 buffers are spread over every region (the band 1,160,
+the centre gap 432, the bank channels 432, the west column 269, the east
+column 210), and legalization moved none more than 12.6 um, as in pass-6's
+round of 195 cells. That is many more cells than an incremental route could
+take, but the round routes every net again in any case.
+
+Detailed route
+--------------
+
+The detailed route repeated pass-6's passes (30,758, 6,235, 5,288, 232, 73,
+1, 1 and 0 violations) and wrote the same database, whose first 20 digits of
+SHA-1 are aef5cbe82264c0e07c5e in both runs. It took 1 h 49 min with a peak
+of 35.6 GB, against pass-6's 1 h 44 min, because CI and two probes shared the
+machine for part of it. Its extraction gives the same figures as pass-6's::
+
+   5_2_route_drt: func setup WNS 51.9 ps, TNS 0.0 ps at the slow corner; hold WNS -6.0 ps at the fast corner, 3.8 ps at the slow, TNS -36.3 ps
