@@ -75,3 +75,47 @@ of 35.6 GB, against pass-6's 1 h 44 min, because CI and two probes shared the
 machine for part of it. Its extraction gives the same figures as pass-6's::
 
    5_2_route_drt: func setup WNS 51.9 ps, TNS 0.0 ps at the slow corner; hold WNS -6.0 ps at the fast corner, 3.8 ps at the slow, TNS -36.3 ps
+
+ECO stage
+---------
+
+On that extraction the round repaired the same 18 slew pins as pass-6's and
+hold to its new 12 ps margin, then took the wires off every net but the
+supplies and routed the block again from the guides::
+
+   eco: slew repair, 18 pins over the limit on 6 nets, 6 drivers made stronger, 6 buffers
+   eco: hold repair, 2503 hold buffers, 0 endpoints left for lack of setup slack
+   route_eco: 2515 new or resized cells
+   route_eco: wires taken off 85016 nets
+   route_eco: 87577 nets to route
+
+This time the route converged like the first one, clean after 8 passes in
+1 h 52 min with a peak of 36.6 GB::
+
+   Number of violations: 30892, 6298, 5499, 227, 65, 12, 12, 0 (passes 0 to 7)
+
+against pass-6's round, which kept the clock wires (36,796, 5,111, 3,866,
+1,285, then 1,187 and 1,177 for five passes). The new route has 1.051 m of
+wire and 1,005,394 vias. Its extraction reads::
+
+   5_2_route_eco: func setup WNS 51.7 ps, TNS 0.0 ps at the slow corner; hold WNS 7.9 ps at the fast corner, 10.4 ps at the slow, TNS 0.0 ps
+   5_2_route_eco: 85811 cells and macros, 22599.8 um2, 54.8% of the core
+
+The new route took 4.1 ps of the 12 ps hold margin at FF, so the flow's 5 ps
+margin alone would have left the slowest endpoints near 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Extraction
+     - Setup WNS, func, SS
+     - Hold WNS, FF and SS
+     - Cells and macros
+   * - First detailed route
+     - +51.9 ps
+     - -6.0 and +3.8 ps
+     - 83,302
+   * - After the ECO round
+     - +51.7 ps
+     - +7.9 and +10.4 ps
+     - 85,811
