@@ -31,7 +31,7 @@ assume this orientation, and the LEF states no symmetry.
 The eight SRAMs form one row flush with the north core edge. Each bank is a
 pair of 16.72 x 84 um macros whose pin edges face a 10 um channel.
 
-.. table:: Floorplan regions from the die origin (pass-2, whose floorplan pass-2n and eco-4 keep)
+.. table:: Floorplan regions from the die origin (pass-7)
 
    =============  ================  ===============  ===========================================================
    Region         x (um)            y (um)           Contents
@@ -42,6 +42,7 @@ pair of 16.72 x 84 um macros whose pin edges face a 10 um channel.
    banks 2, 3     193.54 to 281.54  60.72 to 144.72  four SRAMs and two channels
    east column    281.54 to 291.60  60.72 to 144.72  score stage 3
    band           2.16 to 291.60    2.16 to 60.72    bank read registers, crossbar, port registers
+   band, west     2.16 to 27.22     42.84 to 59.14   the AHB block's ``hclk`` logic, moved down from the column
    =============  ================  ===============  ===========================================================
 
 Pins and budgets

@@ -1,8 +1,8 @@
 # Short route ends in the final DEF
 
 set def_file [expr {[info exists ::stubs_def_file] ? $::stubs_def_file : "$::env(RESULTS_DIR)/6_final.def"}]
-set stubs_block [ord::get_db_block]
-set stubs_tech [ord::get_db_tech]
+set ::stubs_block [ord::get_db_block]
+set ::stubs_tech [ord::get_db_tech]
 
 # Layers of each via
 proc stubs_via_layers {name} {
