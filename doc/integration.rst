@@ -50,11 +50,12 @@ Pins and budgets
 
 The pin script (``flow/pins.tcl``) gives each interface its stretch of edge,
 and the pin placer chooses each pin's place in it, so a pin can move between
-runs. In eco-4's LEF ``core_clk`` is on M5 at x = 193.44 um and ``hclk`` on M5
-at x = 21.70 um. Score bit i is at y = 61.356 + 0.144 i um on both edges, all
-on M4, although the specification allows M4 and M6.
+runs. In pass-7's LEF ``core_clk`` is on M5 at x = 156.20 um, over the middle
+of the macro row's centre gap, and ``hclk`` on M5 at x = 21.71 um. Score bit i
+is at y = 61.356 + 0.144 i um on both edges, all on M4, although the
+specification allows M4 and M6.
 
-.. table:: Pins by edge (eco-4 LEF)
+.. table:: Pins by edge (pass-7 LEF)
 
    =====  ===========================  ======  ==========  ===============================================================
    Edge   Extent (um)                  Layers  Pins        Ports
@@ -155,7 +156,7 @@ open, so that the reset pins drive the internal resets directly in ``shift``,
 and their four flops are on no chain. Tie ``scan_enable`` and ``test_mode``
 low in functional use.
 
-.. table:: Scan chains (eco-4)
+.. table:: Scan chains (pass-7)
 
    ==========================  ==========  =====  =======
    Chains                      Clock       Flops  Inverts
@@ -167,7 +168,7 @@ low in functional use.
 
 Each scan flop shifts to an inverted output, so a chain of odd length inverts
 its data. The longest chain loads in 666 cycles, 6.66 us at 100 MHz, and the
-scan shift check shifted all 16 on eco-4's netlist. The RTL ties ``scan_out``
+scan shift check shifted all 16 on pass-7's netlist. The RTL ties ``scan_out``
 low, so a scan simulation needs the netlist. ``flow/scan/scan_stitch.tcl``
 writes the chain order beside the flow's results, outside the views.
 
@@ -181,7 +182,7 @@ with 1.6 um straps and VDD and VSS 4 um apart. The LEF gives ``VDD`` and
 ``VSS`` as pins on all of their M8 and M9 straps, so your grid continues
 across.
 
-.. table:: Supply straps from the die origin, for k = 0, 1, 2 and so on (eco-4 LEF)
+.. table:: Supply straps from the die origin, for k = 0, 1, 2 and so on (pass-7 LEF)
 
    =====  ==========  =================  ==================  ===================
    Layer  Direction   VDD centres (um)   VSS centres (um)    Straps, VDD and VSS
@@ -224,7 +225,7 @@ SS or FF, so the current there is not known.
 Keep-outs and blockages
 -----------------------
 
-.. table:: Keep-outs (eco-4 LEF and the flow's settings)
+.. table:: Keep-outs (pass-7 LEF and the flow's settings)
 
    ===============  ===========================================  ==============================================================
    Keep-out         Extent                                       What it means for you

@@ -407,6 +407,24 @@ decided.
      - -
      - 22,208 um2, 81,110 cells after the tree
      - `pass-6.rst`_
+   * - eco-p7
+     - the ECO round of commit a52130c on a copy of pass-6's net-name database, stopped before its detailed route
+     - +51.9 (the route's extraction, before the round)
+     - 0
+     - -6.0 FF before; 2,503 hold buffers to 12 ps
+     - -
+     - -
+     - 2,515 new or resized cells, at most 12.6 um moved
+     - `pass-7.rst`_
+   * - pass-7
+     - make signoff, clean clone of a52130c (the ECO round routes the clock nets again too, hold to 12 ps); stopped in the final stage's DEF hook, resumed there at 61f9e6b in the same build
+     - +127.3 placement, +55.7 tree, +51.5 global route, +51.9 detailed route, +51.7 after the ECO round (func)
+     - 0 after the ECO round
+     - +7.9 FF, +10.4 SS after the ECO round
+     - 0
+     - 0 after 8 passes, and 0 after 8 passes of the ECO round's route
+     - 22,600 um2, 85,811 cells after the ECO round
+     - `pass-7.rst`_
 
 .. _trial-synthesis.rst: trial-synthesis.rst
 .. _clock-tree.rst: clock-tree.rst
@@ -420,3 +438,4 @@ decided.
 .. _pass-5.rst: pass-5.rst
 .. _place-w2.rst: place-w2.rst
 .. _pass-6.rst: pass-6.rst
+.. _pass-7.rst: pass-7.rst

@@ -119,3 +119,23 @@ margin alone would have left the slowest endpoints near 0.
      - +51.7 ps
      - +7.9 and +10.4 ps
      - 85,811
+
+Final stage, and the resumed run
+--------------------------------
+
+The final stage stopped at 16:10, after the filler cells and the final
+report, in the hook that rewrites the short route ends of the final DEF::
+
+   final_def_stubs: reading .../6_final.def
+   Error: final_report.tcl, 67 can't read "stubs_tech": no such variable
+
+ORFS sources that hook inside a procedure, so the two database handles that
+the hook set at its top were local and its own procedures could not read
+them. No earlier run had reached the final stage with the hook in place. The
+fix (commit 61f9e6b) sets them as globals, and the hook then ran inside a
+procedure on pass-7's final DEF. The clone was checked out at 61f9e6b, whose
+flow differs from a52130c's only in that hook, and ``make signoff`` was run
+again in the same build folder at 16:22. Make rebuilt only the final stage,
+from pass-7's routed database, and then ran the sign-off command and the own
+checks. pass-7's sign-off therefore comes from a run resumed at the final
+stage, not from a build folder that started empty.

@@ -85,4 +85,5 @@ make picture                  # the final layout's cells coloured by unit
 - The tree by region has about 240 ps more latency at SS than the old tree (733 against 491 ps in pass-3), because the west column hangs nine trunk repeaters below a root at the east end of the gap and the balance delays every other region to match. The 5% derates on that latency cost each input's hold about 23 ps at FF and each path between regions about 35 ps of setup at SS, so the tree stage misses its +80 ps margin (-20.9 ps in tree-6). A shorter trunk is the next step (`runs/clock-structure.rst`).
 - With the RC fit now absorbing routed length, the placement estimate is more pessimistic than before the fit. pass-5's placement meets the +120 ps margin (+125.7 ps, the scheduler's pointer checks) only since the R pins were spread, which moved the fetch ring pointer (+51.1 ps in pass-4) off the gap's west corner. Every input stem needs 20 to 40 ps of hold delay at FF against the mean clock arrival, so the west column holds about 3,200 hold buffers on the `score_in` stems, and their delay at SS limits the tree stage.
 - The tree stage misses its +80 ps margin in pass-6 on one path (+55.7 ps): the core reset synchronizer sits at the top of the west column, and the reset reaches egress port 7's clock gate enable about 270 um away, where the gate's clock arrives 222 ps before the synchronizer's. A trial that fixed the synchronizer at the foot of the centre gap during global placement (tree-r1) raised that path to +72.5 ps and left the tracker's clock gate enables at +65.2 ps, so the gate enables, whose clocks arrive above their registers' leaves, are the common limit; enables computed a cycle earlier in the RTL, or a registered copy of the reset for each region, are the candidates. The `hclk` logic moved into the band below the west column, and the core side of the register block stays at the column's top, whose square below the old corner still holds 61% after placement.
-- The ECO stage has not yet finished a route. Three faults stopped it on drt-6 and are fixed (`runs/eco.rst`): the net-name and ECO stages extracted before writing, which took the router's patches off every wire (drt-6's sign-off run and eco-4 failed routing and DRC on markers the router had counted as 0); the detailed router laid tracks on every net's guide over the wires already there (1.66 million violations); and the resizer's commands estimated every net again from placement, so the repair missed 48 of the extraction's 56 slew pins. Each of the router's first three passes visits the whole block whatever the round's size, and both incremental rounds that reached the third pass stopped on the same scan enable pin without an access point (DRT-1231), not yet explained, so a round now routes every signal net again from its guide and costs about as long as the first detailed route (1 h 44 min at 8 threads in pass-6); pass-6's ECO round, 195 new or resized cells, ran such a route for ten passes and stalled at 1,177 violations, probably on the clock wires that the round keeps fixed. drt-6's GDS lacked 15 M2 pieces of its database, because KLayout's DEF reader joins a route's 3 nm end segment into the segment before it and loses the extension at the joint; the final stage now writes those segments as paths of their own in the DEF (`flow/final_def_stubs.tcl`), which restored all 15 in a GDS streamed from so6's DEF, and no sign-off run has yet checked a GDS written so.
+- The ECO stage routes every net again from its guide, the clock nets included, so it costs about as long as the first detailed route (1 h 52 min at 8 threads in pass-7). Three faults stopped it on drt-6 and one on pass-6, and all four are fixed (`runs/eco.rst`, `runs/pass-7.rst`): the net-name and ECO stages extracted before writing, which took the router's patches off every wire; the detailed router laid tracks on every net's guide over the wires already there (1.66 million violations); the resizer's commands estimated every net again from placement, so the repair missed 48 of the extraction's 56 slew pins; and pass-6's round kept the clock wires without guides, and its route stalled at 1,177 violations. Each of the router's first three passes visits the whole block whatever the round's size, and both incremental rounds on drt-6 that reached the third pass stopped on the same scan enable pin without an access point (DRT-1231), not yet explained. The round repairs hold to 12 ps, since the new route took 4.1 ps of it at FF in pass-7, and that margin costs 2,503 hold buffers where 5 ps took 183.
+- drt-6's GDS lacked 15 M2 pieces of its database, because KLayout's DEF reader joins a route's 3 nm end segment into the segment before it and loses the extension at the joint. The final stage therefore writes those segments as paths of their own in the DEF (`flow/final_def_stubs.tcl`), which restored all 15 in a GDS streamed from so6's DEF. On pass-7's route it found no such segment.
