@@ -10,13 +10,14 @@ attention cluster. Its ports are specified in *Interface of the KV-page
 broadcast gather*, and its floorplan, clocks and power in *Specification of
 the KV-page broadcast gather*.
 
-The block is not signed off, and the run that closes it will replace every
-figure and view in this guide. Until then the figures come from two runs,
-named with each figure. Pass-2n is the first full pass with its sign-off run
-recorded, and it misses hold, clock slew, port skew and data slew. Eco-4 is
-an ECO round on the same route whose sign-off run failed routing, DRC and
-LVS, so it is not a hand-off database, but the views checked so far were
-built from it. *Sign-off runs* and *First pass to routing* record both.
+Every figure and view in this guide comes from the closing run pass-7, whose
+sign-off run gives SIGNOFF PASS, and ``make views`` built the views from its
+final database (*The closing run (pass-7)*). That run was resumed at its
+final stage after a fault in one of the final stage's scripts, so its
+database has not yet been rebuilt end to end from an empty build folder. Two
+of the specification's targets are still missed, the setup margin after the
+clock tree and RC correlation, and neither changes what you see at the block's
+edge.
 
 Outline and orientation
 -----------------------
@@ -101,26 +102,26 @@ the block's uncertainty of 30 ps setup and 8 ps hold on ``core_clk`` and 75 ps
 and 8 ps on ``hclk``. Each clock has its own tree, rooted at a buffer beside
 its pin, and the block has no generated or divided clock.
 
-.. table:: Mean clock arrival at the registers and port skew in ``func``, from sign-off's clocks check
+.. table:: Mean clock arrival at the registers and port skew in ``func``, from sign-off's clocks check (pass-7)
 
-   ========  ======  =============  =============  =============  =============  ======
-   Clock     Corner  Mean, pass-2n  Mean, eco-4    Skew, pass-2n  Skew, eco-4    Limit
-   ========  ======  =============  =============  =============  =============  ======
-   core_clk  SS      486.8 ps       487.2 ps       60.4 ps        60.7 ps        50 ps
-   core_clk  TT      368.8 ps       369.2 ps       60.4 ps        60.7 ps        50 ps
-   core_clk  FF      303.4 ps       303.8 ps       61.8 ps        62.2 ps        50 ps
-   hclk      SS      163.1 ps       162.9 ps       4.5 ps         4.4 ps         125 ps
-   hclk      TT      120.5 ps       120.4 ps       2.9 ps         2.8 ps         125 ps
-   hclk      FF      96.6 ps        96.5 ps        2.2 ps         2.1 ps         125 ps
-   ========  ======  =============  =============  =============  =============  ======
+   ========  ======  =========  =========  ======
+   Clock     Corner  Mean       Skew       Limit
+   ========  ======  =========  =========  ======
+   core_clk  SS      541.8 ps   42.8 ps    50 ps
+   core_clk  TT      419.6 ps   42.5 ps    50 ps
+   core_clk  FF      348.7 ps   40.9 ps    50 ps
+   hclk      SS      233.2 ps   15.6 ps    125 ps
+   hclk      TT      178.6 ps   11.2 ps    125 ps
+   hclk      FF      147.3 ps   9.0 ps     125 ps
+   ========  ======  =========  =========  ======
 
 The mean averages every register's clock latency, each taken midway between
 its early and late arrival, and it is the same in ``shift``. Port skew is how
 far the block's port registers lie from it, and sign-off's limit is 5% of the
-period. On ``core_clk`` it is missed at every corner in both runs (25 of 3,750
-port registers over at SS in pass-2n, 27 in eco-4), behind clock nets that
-detour round banks 0 and 1. Sign-off times each port path with its own
-register's clock, so the block's slack already includes this skew.
+period. On ``core_clk`` the farthest port register is egress port 5's ack
+valid register, 42.8 ps after the mean at SS. Sign-off times each port path
+with its own register's clock, so the block's slack already includes this
+skew. The worst clock slew at TT is 50.6 ps, against the 60 ps limit.
 
 Resets
 ------
@@ -208,19 +209,20 @@ feed points to the cells (17.5 mV at 0.7 V). The drop down to the bumps is
 your level's and adds to the block's, so the chip's limit is split between
 the two levels.
 
-.. table:: Power and static IR at TT on the bench's sustained workload
+.. table:: Power and static IR at TT on the bench's sustained workload (pass-7)
 
-   =======  ==========  ================  ===============  ===============
-   Run      Power       Of it, the SRAMs  Drop on VDD      Drop on VSS
-   =======  ==========  ================  ===============  ===============
-   pass-2n  105.8 mW    56.2 mW           1.81% (12.6 mV)  1.70% (11.9 mV)
-   eco-4    106.9 mW    56.2 mW           1.88% (13.1 mV)  1.75% (12.2 mV)
-   =======  ==========  ================  ===============  ===============
+   ==========  ================  ===============  ===============
+   Power       Of it, the SRAMs  Drop on VDD      Drop on VSS
+   ==========  ================  ===============  ===============
+   110.6 mW    55.5 mW           1.72% (12 mV)    2.28% (16 mV)
+   ==========  ================  ===============  ===============
 
 The SRAMs count at their stated 4 mW each plus what their Liberty gives, so
-every figure in the table is an estimate. Each rail carries about 151 mA,
-which is pass-2n's 105.8 mW at TT divided by 0.7 V. Power was not computed at
-SS or FF, so the current there is not known.
+every figure in the table is an estimate. Each rail carries about 158 mA,
+which is 110.6 mW at TT divided by 0.7 V. The largest drop on ``VSS`` lies in
+the west column at (25.4, 94.0) um, among the score stages and their hold
+buffers. Power was not computed at SS or FF, so the current there is not
+known.
 
 Keep-outs and blockages
 -----------------------
@@ -282,16 +284,21 @@ each model by 5% and must see the check fail.
    records   ``scripts/views/stage_record.tcl`` and copies  stage margins from the flow's logs, cell lists, fitted layer RC
    ========  =============================================  ================================================================
 
-On eco-4's database ``make views`` took 243 s, and its three extractions
-equal the flow's own. ``make check-views`` passed at SS and FF with every
-figure within 0.7 ps, and ``make bad-check-views`` failed as it must. That
-check also showed what the views leave out:
+On pass-7's database ``make views`` took 283 s, and its three extractions
+equal the flow's own. ``make check-views`` passed at FF and failed at SS on
+one of its 20 figures: the model's rising clock-to-output of
+``egress3_data[17]`` is 708.42 ps and the block's own 710.68 ps, 2.26 ps apart
+against the check's 2 ps tolerance. Every other figure at SS is within
+1.92 ps. On eco-4's database every figure was within 0.7 ps, and
+``make bad-check-views`` failed there as it must. Add 3 ps to the model's
+clock-to-output on the egress ports until this is resolved. The check also
+showed what the views leave out:
 
 * The Liberty models carry no on-chip variation. The specification's 5%
-  derates move the block's own figures on the compared ports by up to 38.8 ps
-  at SS (``m_axi_rvalid`` setup), so apply your own derates.
+  derates move the block's own figures on the compared ports by up to 35.5 ps
+  at SS (``egress3_data[17]`` clock-to-output), so apply your own derates.
 * They have no minimum clock-to-output arcs, so hold at your level on the
-  block's outputs is optimistic by up to 25.7 ps at SS (``egress3_data[17]``).
+  block's outputs is optimistic by up to 23.9 ps at SS (``egress3_data[17]``).
 * Setup and hold do not depend on the input slew, and no pin has a
   ``max_capacitance`` or ``max_transition``. Keep to the drivers and loads of
   the budgets.

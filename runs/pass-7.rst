@@ -139,3 +139,71 @@ again in the same build folder at 16:22. Make rebuilt only the final stage,
 from pass-7's routed database, and then ran the sign-off command and the own
 checks. pass-7's sign-off therefore comes from a run resumed at the final
 stage, not from a build folder that started empty.
+
+Sign-off
+--------
+
+The sign-off command ran from 16:28 to 16:58 on 8 threads and passed every
+check that has something to judge::
+
+   SIGNOFF PASS kv_page_gather: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+``lock`` is not applicable in a clone that has no locked folder beside it,
+``antenna`` because the kit has no antenna rules, and ``record`` because the
+run wrote its figures (``runs/signoff.csv``). The worst path of each mode and
+corner is in ``worst-paths.txt`` and the routed metal in ``layout.png``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (func unless named)
+     - so6 (drt-6, no ECO)
+     - pass-7
+     - Limit
+   * - Setup WNS at SS, TT, FF
+     - +35.6 ps at SS
+     - +54.8, +188.1, +243.3 ps
+     - 0
+   * - Hold WNS at SS, TT, FF
+     - -6.7, -7.0, -7.4 ps
+     - +11.2, +7.5, +4.9 ps
+     - 0
+   * - Pins over the 0.32 ns slew limit at SS
+     - 56
+     - 0 (worst 0.313 ns)
+     - 0
+   * - Clock slew at TT, worst pin
+     - under 60 ps
+     - 50.6 ps
+     - 60 ps
+   * - ``core_clk`` port skew at SS, TT, FF
+     - under 50 ps
+     - 42.8, 42.5, 40.9 ps
+     - 50 ps
+   * - Mean ``core_clk`` arrival at SS, TT, FF
+     - -
+     - 541.8, 419.6, 348.7 ps
+     - -
+   * - Static IR drop, VDD and VSS
+     - -
+     - 1.72% and 2.28%
+     - 2.5%
+   * - Power at TT on the workload
+     - -
+     - 110.6 mW, 55.5 mW of it the SRAMs
+     - -
+   * - Routing, DRC and LVS
+     - failed (patches lost)
+     - 0 opens, 0 shorts, 0 deck violations, 0 missing GDS shapes
+     - 0
+   * - Cell area and utilization
+     - -
+     - 11,364 um2, 55.2%
+     - -
+
+The worst setup path at SS runs from port 7's queue tail register to the
+tracker's presence gate enable of slot 6 (+54.8 ps). The worst hold at FF is
+a scan input stem, ``scan_in[6]`` to a write data register's scan input
+(+4.9 ps), and at SS an SRAM read pin into its bank read register (+11.2 ps).
+The ``VSS`` drop peaks at 2.28% at (25.4, 94.0) um in the west column, where
+the score stages and their hold buffers sit.

@@ -4,34 +4,33 @@
 
 ![Placed cells by unit](runs/units.png)
 
-The picture is the final layout of run pass-2n, drawn by `make picture` (`flow/reports/unit_picture.py`): the eight SRAMs along the north edge, the score pipe in the west and east columns, fetch, tracker and scheduler in and below the centre gap, and the bank read registers and egress ports along the south. Cells named by synthesis carry no unit, so each takes the unit of most of its neighbours; clock tree and repair buffers are grey. The routed metal of the same run is in `runs/layout.png`.
+The picture is the final layout of run pass-7, drawn by `make picture` (`flow/reports/unit_picture.py`): the eight SRAMs along the north edge, the score pipe in the west and east columns, fetch, tracker and scheduler in and below the centre gap, the AHB block's registers below the west column, and the bank read registers and egress ports along the south. Cells named by synthesis carry no unit, so each takes the unit of most of its neighbours; clock tree and repair buffers are grey. The routed metal of the same run is in `runs/layout.png`.
 
 ## Status
 
-The design is **not signed off**. The last complete sign-off run is so6 (`runs/eco.rst`): drt-6's route of the clock tree by region, through the filler and final stages without an ECO. It passes clock slew, port skew, IR drop, setup (+35.6 ps), the bench, equivalence and every check of the netlist, and misses hold by 7.4 ps at FF on 13 endpoints and the data slew limit on 56 pins. The closing run pass-6 (`make signoff` from a clean clone of commit ff13e57, `runs/pass-6.rst`) moves the AHB block's `hclk` logic out of the top of the west column into the band below it, which cured pass-5's stall there: its detailed route ended clean after 8 passes and 1 h 44 min. It meets the placement margin (+127.3 ps against +120) and the global-route margin (+51.5 ps against +40) and misses the tree stage's (+55.7 ps against +80, one clock gate enable fed by the core reset synchronizer across the block). On the detailed route's extraction setup is met at +51.9 ps and hold is -6.0 ps at FF, which the ECO stage repairs with 183 hold buffers and 6 slew buffers before it routes the block again. That second route did not converge: it stood at exactly 1,177 violations for four passes (the first route reached 0 after 8), and the run was stopped in its eleventh pass, so pass-6 has no final stage or sign-off record. The ECO round keeps the clock nets' wires without guides, which the router treats as fixed, and that is the likely cause (`runs/pass-6.rst`). The RTL is frozen, and with it the outline: a 293.76 x 146.88 um die (43,147 um2) at 46.3% starting utilization (`flow/outline.mk`). Every open item is listed in `signoff/pending`. The table below is still pass-2n's; the runs table in `runs/README.rst` has every later run.
+The closing run pass-7 gives **SIGNOFF PASS** (`runs/pass-7.rst`). It is `make signoff` from a clean clone of commit a52130c with an empty build folder, which stopped at the final stage on a fault in the final DEF hook; the clone was moved to commit 61f9e6b, which fixes that hook alone, and `make signoff` was run again in the same build folder, so the sign-off run and the own checks come from a run resumed at the final stage. A run from an empty build folder of one commit end to end has not yet been made. Two of the specification's targets are still missed and stand in `signoff/pending`: the stage margin after the tree (+55.7 ps against +80) and RC correlation. The RTL is frozen, and with it the outline: a 293.76 x 146.88 um die (43,147 um2) at 46.3% starting utilization (`flow/outline.mk`). The runs table in `runs/README.rst` has every run.
 
-| Target (specification) | Measured | Run |
+| Target (specification) | Measured in pass-7 | From |
 |---|---|---|
-| Setup WNS after placement at least +120 ps | +127.5 ps (func) | place-6 (pass-2) |
-| Setup WNS after CTS at least +80 ps | +90.2 ps (func) | cts-9 (pass-2) |
-| Hold after CTS, both corners | +2.7 ps fast, +5.6 ps slow | cts-9 (pass-2) |
-| Setup WNS after global route at least +40 ps | +30.2 ps (func): missed | grt-2 (pass-2) |
-| Global route overflow | 0 after 9 extra iterations | grt-2 (pass-2) |
-| Detailed route | 0 violations after 7 passes, 1.008 m of wire | pass-2 |
-| Setup at sign-off, both modes, SS, TT, FF | met: +8.6 ps func at SS | signoff, pass-2n |
-| Hold at sign-off, both modes, SS, TT, FF | missed: -50.7 ps at FF (813 endpoints), -49.2 ps at TT (300), -44.6 ps at SS (144) | signoff, pass-2n |
-| Clock slew and port skew (sign-off's limits) | missed: 172.5 ps on 29 clock pins at TT (60 ps), 60.4 ps port skew on 25 registers at SS (50 ps) | signoff, pass-2n |
-| Slew limit 0.32 ns | missed: 367 pins at SS, worst 0.424 ns | signoff, pass-2n |
-| DRC, LVS, routing, antenna | pass (the kit has no LVS deck or antenna rules; see `runs/signoff.rst`) | signoff, pass-2n |
-| Ingress rate at least 0.99 beats a cycle | 1.00 | signoff bench, pass-2n |
-| Egress rate at least 0.99 beats a cycle | 1.00 | signoff bench, pass-2n |
-| Latency at most 7 cycles | 7 | signoff bench, pass-2n |
-| Starting utilization 46%, 2:1 outline | 46.32%, 293.76 x 146.88 um | utilization check, pass-2n |
-| SLVT at most 28% of cells | 0.86% | slvt_share check, pass-2n |
-| Static IR at most 2.5% per rail | 1.81% VDD, 1.70% VSS from the bump feed points | signoff ir, pass-2n |
-| Power | 105.8 mW at TT on the workload, 56.2 mW of it the SRAMs' stated figure (estimate) | signoff power, pass-2n |
-| Release loop, ack register to slot-free register in one cycle | one cycle, +252.3 ps slack | release_loop check, pass-2n |
-| RC correlation within 30 ps, wire capacitance within 5% | missed: 61.2 ps and -9.9% wire capacitance with the fitted RC (105.3 ps and -19.5% before the fit) | rc_correlation check, pass-2n |
+| Setup WNS after placement at least +120 ps | +127.3 ps (func) | stage_margins check |
+| Setup WNS after CTS at least +80 ps | +55.7 ps (func): missed | stage_margins check |
+| Setup WNS after global route at least +40 ps | +51.5 ps (func) | stage_margins check |
+| Global route overflow | 0 | flow |
+| Detailed route | 0 violations after 8 passes; the ECO stage's route 0 after 8 passes, 1.051 m of wire | flow |
+| Setup at sign-off, both modes, SS, TT, FF | +54.8 ps func at SS | signoff slack |
+| Hold at sign-off, both modes, SS, TT, FF | +11.2 ps at SS, +7.5 ps at TT, +4.9 ps at FF | signoff slack |
+| Clock slew 60 ps, port skew 50 ps | 50.6 ps at TT; 42.8 ps at SS | signoff clocks |
+| Slew limit 0.32 ns, capacitance, fanout | 0 pins over (worst 0.313 ns at SS) | signoff electrical |
+| Routing, DRC, LVS | 0 opens, 0 shorts, 0 deck violations (the kit has no LVS deck or antenna rules; see `runs/signoff.rst`) | signoff routing, drc, lvs |
+| Ingress rate at least 0.99 beats a cycle | 1.00 | signoff bench |
+| Egress rate at least 0.99 beats a cycle | 1.00 | signoff bench |
+| Latency at most 7 cycles | 7 | signoff bench |
+| Starting utilization 46%, 2:1 outline | 46.32%, 293.76 x 146.88 um | utilization check |
+| SLVT at most 28% of cells | 1.50% | slvt_share check |
+| Static IR at most 2.5% per rail | 1.72% VDD, 2.28% VSS from the bump feed points | signoff ir |
+| Power | 110.6 mW at TT on the workload, 55.5 mW of it the SRAMs' stated figure (estimate) | signoff power |
+| Release loop, ack register to slot-free register in one cycle | not yet read for pass-7 (own checks running) | release_loop check |
+| RC correlation within 30 ps, wire capacitance within 5% | not yet read for pass-7 (own checks running) | rc_correlation check |
 
 ## Tools
 
@@ -43,7 +42,7 @@ The project needs the installed `signoff` command, which is its sign-off: only S
 .ci/run
 ```
 
-It runs `make ci`: `signoff run --only lock,design,bench,coverage,mutants` side by side with the flow through global placement, then, on that placement legalized where it stands, the flow's checks (unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies), `signoff run --early` and the floorplan and scan check, within 8 threads in all. Three clean clones of the CI changes on commit 261dc59 passed in 582, 621 and 700 s, against 1,784 s for commit 3fd94c0 before, a clean clone of commit 9b8c0cc passed in 760 s while a detailed route shared the machine, a clean clone of commit 8e78338, with an empty HOME, in 624 s beside an ECO route, and a clean clone of commit 4168a2e, with an empty HOME, in 570 s beside a detailed route.
+It runs `make ci`: `signoff run --only lock,design,bench,coverage,mutants` side by side with the flow through global placement, then, on that placement legalized where it stands, the flow's checks (unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies), `signoff run --early` and the floorplan and scan check, within 8 threads in all. A clean clone of commit a52130c, with an empty HOME, passed in 629 s while pass-7's placement shared the machine; earlier clean clones took 570 to 760 s.
 
 ## Layout of the repository
 
