@@ -207,3 +207,41 @@ a scan input stem, ``scan_in[6]`` to a write data register's scan input
 (+4.9 ps), and at SS an SRAM read pin into its bank read register (+11.2 ps).
 The ``VSS`` drop peaks at 2.28% at (25.4, 94.0) um in the west column, where
 the score stages and their hold buffers sit.
+
+Own checks
+----------
+
+The own checks ran after the sign-off command, from 16:59 to 17:16. Five pass
+and four fail::
+
+   CHECK xstate PASS 22308 samples, none unknown
+   CHECK slvt_share PASS 1.50% SLVT (1283 of 85803 cells, instances counted), limit 28.0%
+   CHECK utilization PASS core 289.44 x 142.56 um (41262.6 um2), die 293.76 x 146.88 um, starting utilization 46.32%
+   CHECK stage_margins FAIL cts WNS +55.7 ps is under its +80 ps margin (place +127.3 ps, cts +55.7 ps, grt +51.5 ps, signoff +54.8 ps)
+   CHECK release_loop PASS 40 ack registers of 8 ports reach the slot-free registers in one cycle, worst slack 223.1 ps
+   CHECK rc_correlation FAIL placement: 174 endpoints differ by more than 30 ps; placement estimate: 500 worst endpoints within 80.1 ps, wire capacitance -1.63%
+   CHECK clock_slew FAIL ... func SS 7 of 14863 pins over, worst 85.0 ps at sram_clock_repeater_3/A (rise), limit 60.0 ps ...
+   CHECK rc_fit FAIL .../flow/rc_fit.tcl disagrees with this fit beyond 5%: clock h_resistance 10.2% off, clock v_resistance 5.4% off, clock h_capacitance 9.6% off, clock v_capacitance 14.9% off
+   CHECK scan_shift PASS 16 chains shifted on 6_final.v
+
+The tree stage misses its margin on the same path as in pass-6
+(``pass-6.rst``). RC correlation now meets its wire capacitance bar (-1.63%
+against 5%), and its slack bar fails on the tracker's slot 6 ready registers
+(the estimate 80 ps optimistic) and port 7's gate enable (75 ps pessimistic);
+the estimate's clock arrivals are 33.3 ps later on average than the
+extraction's, so most of the spread is the clock tree's wire. The fit in the
+flow was made on eco-4's route, and refitted on pass-7's its clock wire values
+move by up to 14.9%, which is why ``rc_fit`` fails. A new fit changes every
+stage's timing, so it needs another full run.
+
+Seven clock-tree pins exceed 60 ps at SS: the input of bank 3's SRAM clock
+repeater (85.0 ps), a leaf buffer of bank 0's read clock (70.3 ps), the east
+trunk's second repeater (67.2 ps), port 4's clock gate (64.7 ps) and two leaf
+buffers of the west column (61.9 and 61.7 ps). Sign-off's own clock slew
+check, which reads the register clock pins, passes at 50.6 ps. The ECO stage
+repairs the slew of data nets only, so these need a stronger driver on each
+of the five nets, in the tree stage or as a clock-net repair in the ECO.
+
+``make views`` built every view in 283 s, and ``make check-views`` passed at
+FF and failed at SS on one of its 20 figures (``egress3_data[17]`` rising
+clock-to-output, 2.26 ps apart against a 2 ps tolerance).

@@ -8,7 +8,7 @@ The picture is the final layout of run pass-7, drawn by `make picture` (`flow/re
 
 ## Status
 
-The closing run pass-7 gives **SIGNOFF PASS** (`runs/pass-7.rst`). It is `make signoff` from a clean clone of commit a52130c with an empty build folder, which stopped at the final stage on a fault in the final DEF hook; the clone was moved to commit 61f9e6b, which fixes that hook alone, and `make signoff` was run again in the same build folder, so the sign-off run and the own checks come from a run resumed at the final stage. A run from an empty build folder of one commit end to end has not yet been made. Two of the specification's targets are still missed and stand in `signoff/pending`: the stage margin after the tree (+55.7 ps against +80) and RC correlation. The RTL is frozen, and with it the outline: a 293.76 x 146.88 um die (43,147 um2) at 46.3% starting utilization (`flow/outline.mk`). The runs table in `runs/README.rst` has every run.
+The closing run pass-7 gives **SIGNOFF PASS** (`runs/pass-7.rst`). It is `make signoff` from a clean clone of commit a52130c with an empty build folder, which stopped at the final stage on a fault in the final DEF hook; the clone was moved to commit 61f9e6b, which fixes that hook alone, and `make signoff` was run again in the same build folder, so the sign-off run and the own checks come from a run resumed at the final stage. A run from an empty build folder of one commit end to end has not yet been made. The project's own checks pass the four-state simulation, the SLVT share, utilization, the release loop and the scan shift of all 16 chains, and fail four, which stand in `signoff/pending` with their figures: the stage margin after the tree (+55.7 ps against +80), RC correlation (174 of the 500 worst endpoints beyond 30 ps, wire capacitance within 1.63%), the clock-path slew at seven tree buffer and gate pins (worst 85.0 ps against 60 ps), and the RC fit, which was made on an earlier route. The Liberty models' check fails at SS on one figure by 2.26 ps against a 2 ps tolerance. The RTL is frozen, and with it the outline: a 293.76 x 146.88 um die (43,147 um2) at 46.3% starting utilization (`flow/outline.mk`). The runs table in `runs/README.rst` has every run.
 
 | Target (specification) | Measured in pass-7 | From |
 |---|---|---|
@@ -29,8 +29,9 @@ The closing run pass-7 gives **SIGNOFF PASS** (`runs/pass-7.rst`). It is `make s
 | SLVT at most 28% of cells | 1.50% | slvt_share check |
 | Static IR at most 2.5% per rail | 1.72% VDD, 2.28% VSS from the bump feed points | signoff ir |
 | Power | 110.6 mW at TT on the workload, 55.5 mW of it the SRAMs' stated figure (estimate) | signoff power |
-| Release loop, ack register to slot-free register in one cycle | not yet read for pass-7 (own checks running) | release_loop check |
-| RC correlation within 30 ps, wire capacitance within 5% | not yet read for pass-7 (own checks running) | rc_correlation check |
+| Release loop, ack register to slot-free register in one cycle | one cycle, +223.1 ps slack | release_loop check |
+| RC correlation within 30 ps, wire capacitance within 5% | wire capacitance -1.63%; 174 of 500 endpoints beyond 30 ps (worst 80.1 ps): missed | rc_correlation check |
+| Clock-path slew 60 ps at every tree pin (own measure) | 7 of 14,863 pins over at SS, worst 85.0 ps at an SRAM clock repeater: missed | clock_slew check |
 
 ## Tools
 
