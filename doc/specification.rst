@@ -859,11 +859,12 @@ The SDC limits clock-path slew to 60 ps in both modes. Hold is repaired at the
 tree stage on a global route of the built tree, with buffers only, and again at
 the global-route stage, where a second setup round follows the hold round. The
 ECO stage after the detailed route repairs what is left of slew and hold on the
-extracted route itself. When it changes a cell, it takes the wires off every
-signal net and routes the block again in detail from the guides, keeping the
-clock nets' wires (``make route FLOW_ECO=0`` leaves the stage out). The
+extracted route itself, hold to 12 ps. When it changes a cell, it takes the
+wires off every net, the clock nets included, and routes the block again in
+detail from the guides (``make route FLOW_ECO=0`` leaves the stage out). The
 router's first three passes visit the whole block in any case, so a round costs
-about as much as the first detailed route.
+about as much as the first detailed route, and the new route moves hold by a
+few ps (4.1 ps at FF in pass-7), which the 12 ps margin absorbs.
 
 Crossings
 ~~~~~~~~~

@@ -417,13 +417,13 @@ decided.
      - 2,515 new or resized cells, at most 12.6 um moved
      - `pass-7.rst`_
    * - pass-7
-     - make signoff, clean clone of a52130c (the ECO round routes the clock nets again too, hold to 12 ps); stopped in the final stage's DEF hook, resumed there at 61f9e6b in the same build
-     - +127.3 placement, +55.7 tree, +51.5 global route, +51.9 detailed route, +51.7 after the ECO round (func)
-     - 0 after the ECO round
-     - +7.9 FF, +10.4 SS after the ECO round
+     - make signoff, clean clone of a52130c (the ECO round routes the clock nets again too, hold to 12 ps); stopped in the final stage's DEF hook, resumed there at 61f9e6b in the same build; SIGNOFF PASS
+     - +127.3 placement, +55.7 tree, +51.5 global route, +51.9 detailed route, +51.7 after the ECO round; +54.8 at sign-off (func, SS)
+     - 0
+     - +4.9 FF, +7.5 TT, +11.2 SS at sign-off
      - 0
      - 0 after 8 passes, and 0 after 8 passes of the ECO round's route
-     - 22,600 um2, 85,811 cells after the ECO round
+     - 22,600 um2 with the macros (11,364 um2 of cells), 85,811 cells and macros after the ECO round
      - `pass-7.rst`_
 
 .. _trial-synthesis.rst: trial-synthesis.rst
