@@ -425,6 +425,15 @@ decided.
      - 0 after 8 passes, and 0 after 8 passes of the ECO round's route
      - 22,600 um2 with the macros (11,364 um2 of cells), 85,811 cells and macros after the ECO round
      - `pass-7.rst`_
+   * - release-1.0
+     - signoff run --release and make views at 879fceb on pass-7's build; SIGNOFF PASS
+     - +54.8 (sign-off, SS)
+     - 0
+     - +4.9 FF, +7.5 TT, +11.2 SS
+     - -
+     - 0 deck violations, 0 opens, 0 shorts
+     - 11,364 (sign-off's cell area)
+     - `release-1.0.rst`_
 
 .. _trial-synthesis.rst: trial-synthesis.rst
 .. _clock-tree.rst: clock-tree.rst
@@ -439,3 +448,4 @@ decided.
 .. _place-w2.rst: place-w2.rst
 .. _pass-6.rst: pass-6.rst
 .. _pass-7.rst: pass-7.rst
+.. _release-1.0.rst: release-1.0.rst
