@@ -856,12 +856,23 @@ but have about 500 ps of setup to spare, and the read path gains the lead, so
 hold repair adds almost no buffers at the SRAM pins. The SRAM clock in the RTL
 is ``core_clk`` itself, so it never hangs behind a gate.
 
-The SDC limits clock-path slew to 60 ps in both modes. Hold is repaired at the
-tree stage on a global route of the built tree, with buffers only, and again at
-the global-route stage, where a second setup round follows the hold round. The
-ECO stage after the detailed route repairs what is left of slew and hold on the
-extracted route itself, hold to 12 ps. When it changes a cell, it takes the
-wires off every net, the clock nets included, and routes the block again in
+The SDC limits clock-path slew to 60 ps in both modes. The global route takes
+some clock nets well past their Steiner length, so the global-route stage
+measures every load pin of the clock network at the slow corner on the
+global-route estimate before its repairs. Each net with a pin over the 54 ps
+aim is split between its driver and a clone of it, the same cell on the same
+inputs, placed halfway to the loads that it takes over: the loads over the aim
+where they are at most half the net's loads, otherwise the farther half. No
+load gains a buffer level. Up to three such rounds run, each routed
+incrementally, all ahead of that stage's hold repair. The ECO stage reports the
+clock network's pins over 60 ps on the extraction before and after its round,
+and repairs none of them.
+
+Hold is repaired at the tree stage on a global route of the built tree, with
+buffers only, and again at the global-route stage, where a second setup round
+follows the hold round. The ECO stage after the detailed route repairs what is
+left of slew and hold on the extracted route itself, hold to 12 ps. When it
+changes a cell, it takes the wires off every net, the clock nets included, and routes the block again in
 detail from the guides (``make route FLOW_ECO=0`` leaves the stage out). The
 router's first three passes visit the whole block in any case, so a round costs
 about as much as the first detailed route, and the new route moves hold by a

@@ -4,6 +4,35 @@
 set report_dir $::env(REPORTS_DIR)
 set flow_dir [file dirname [info script]]
 estimate_parasitics -global_routing
+
+# Split each clock net that the global route takes over the tree stage's 54 ps slew aim at the slow
+# corner between its driver and a clone of it (clock_clone.tcl), and route the changed nets. The
+# global route is where the band detours first show: on pass-7 its estimate read every tree pin
+# that the extraction found over 60 ps. Hold and setup below then see the new clock arrivals.
+# The clones are made outside the resizer's commands, which keep the estimate's list of changed
+# nets; left pending, that list stopped the incremental route's next estimate (EST-0104), so
+# the round estimates every net again before the changed nets are routed.
+source $flow_dir/clock_clone.tcl
+proc grt_clock_clone_round {report} {
+  set over [clock_clone_over 54.0 $report]
+  if {![llength $over]} {
+    return 0
+  }
+  global_route -start_incremental
+  set clones [clock_clone_repair_nets $over]
+  estimate_parasitics -placement
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  return [llength $clones]
+}
+# Up to three rounds, all ahead of the hold repair: clones made after it, on the trial clone-p8
+# (runs/clock-slew.rst), left hold at -16.7 ps at the slow corner at the end of the stage.
+for {set round 1} {$round <= 3} {incr round} {
+  if {![grt_clock_clone_round $report_dir/5_grt_clock_slew_$round.rpt]} {
+    break
+  }
+}
 global_route -start_incremental
 
 # Repair slew and capacitance with margin for the length that the detailed route adds, then
@@ -35,4 +64,5 @@ unset_case_analysis [get_ports scan_enable]
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_post_repair_setup.rpt
 estimate_parasitics -global_routing
+clock_clone_over 54.0 $report_dir/5_grt_clock_slew.rpt
 write_guides $::env(RESULTS_DIR)/route.guide

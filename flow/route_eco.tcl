@@ -27,6 +27,12 @@ foreach corner {slow fast} {
 source $flow_dir/stage_report.tcl
 report_stage 5_2_route_eco_before
 
+# Report the clock network's load pins over the 60 ps clock-path limit at the slow corner on the
+# extraction, which the timer's slew report leaves out. This stage repairs none of them: a clone
+# made here would reach the final route without a hold repair on its own extraction.
+source $flow_dir/clock_clone.tcl
+clock_clone_over 60.0 $reports/5_2_route_eco_clock_slew_before.rpt
+
 # Remember every cell's master and place
 set before_inst [dict create]
 foreach inst [$block getInsts] {
@@ -158,3 +164,4 @@ foreach corner {slow fast} {
   read_spef -corner $corner $results/5_2_route_eco.spef
 }
 report_stage 5_2_route_eco
+clock_clone_over 60.0 $reports/5_2_route_eco_clock_slew.rpt
