@@ -470,6 +470,24 @@ decided.
      - -
      - 22,362 um2, 82,423 cells and macros after the global route
      - `clock-slew.rst`_
+   * - clone-p8
+     - the global-route stage alone from pass-8's tree, with clock driver clones (the farther half of a net's loads), 5 before and 2 after the hold repair
+     - +53.3 global route (func)
+     - 0
+     - -1.6 FF, -16.7 SS after the global route
+     - 0
+     - -
+     - 22,426 um2, 83,412 cells and macros after the global route
+     - `clock-slew.rst`_
+   * - clone-p9
+     - the global-route stage alone from pass-9's tree, with the clock driver clones of beb9e0e (11 clones in two rounds ahead of the hold repair); no clock pin over 54 ps at SS on the global-route estimate
+     - +56.6 global route (func)
+     - 0
+     - +3.1 FF, +3.1 SS after the global route (504 hold buffers)
+     - 0
+     - -
+     - 22,388 um2, 82,727 cells and macros after the global route
+     - `clock-slew.rst`_
 
 .. _trial-synthesis.rst: trial-synthesis.rst
 .. _clock-tree.rst: clock-tree.rst

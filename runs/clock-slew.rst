@@ -1,5 +1,5 @@
-Clock-path slew after the route (pass-7, tree-s1, tree-s2, fit-p8)
-==================================================================
+Clock-path slew after the route (pass-7, tree-s1, tree-s2, fit-p8, clone-p9)
+============================================================================
 
 The constraints limit clock-path slew to 60 ps, and the own clock_slew check
 reads every pin of the tree on the sign-off extraction. pass-7 passes
@@ -169,3 +169,81 @@ The band detours and the west net are not yet repaired anywhere. A repair
 that adds a buffer level on those nets moves their registers, or for port 4's
 net three ports' clock gates, about 25 ps later, which the port skew (42.8 ps
 against 50 ps at sign-off) and the tree's balance would have to absorb.
+
+Driver clones at the global-route stage (clone-p8, clone-p9)
+------------------------------------------------------------
+
+The global-route stage now measures every load pin of the clock network at
+the slow corner on the global-route estimate, before its own repairs, and
+splits each net with a pin over the 54 ps aim between its driver and a clone
+of it (``flow/clock_clone.tcl``). The clone is the same cell on the same
+inputs and takes over the loads over the aim, or the farther half where more
+than half are over; it sits halfway between the driver and those loads, so a
+long wire is shared between its input and its output as a repeater would
+share it, and no load gains a buffer level. Up to three rounds run, each
+routed incrementally, all ahead of the stage's hold repair. On the
+global-route estimate of pass-9 (the same database as fit-p8's), the nets over
+the aim are of two kinds:
+
+* Load-bound nets: a BUFx24 with 10 to 15 leaf buffers and a dummy inverter
+  of the tree builder (CKINVDCx20, 7.5 to 11.5 fF) on 10 to 17 fF of wire,
+  35 to 49 fF in all, at 54 to 60 ps on the far loads (the west column's
+  ``clknet_3_0_0`` and ``clknet_3_3_0`` nets, the descriptor ring's and the
+  bank read clocks' upper nets).
+* Wire-bound nets: ``net29605``, the output of a long-wire repeater of the
+  tree stage (``wire29606``), runs 100 um east along the macro row's lower
+  edge to one balance delay buffer, 22.8 fF of wire, 71.9 ps.
+
+Both trials ran the global-route stage alone from a saved tree, at 8 threads
+beside pass-9's detailed route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - pass-9 (the flow before the clones)
+     - clone-p8 (pass-8's tree)
+     - clone-p9 (pass-9's tree)
+   * - Clone rounds and clones
+     - -
+     - 5 before the hold repair and 2 after it, each clone taking the farther half at that half's centre
+     - 10 and 1, then none over the aim
+   * - Clock nets with a pin over 54 ps at SS at the stage's end
+     - 10 before the stage's repairs (worst 71.9 ps), not measured after
+     - 0
+     - 0
+   * - Hold buffers at the stage
+     - 210
+     - -
+     - 504
+   * - func setup WNS, hold WNS at FF and SS at the stage's end
+     - +57.5 ps; +0.7 and +4.1 ps
+     - +53.3 ps; -1.6 and -16.7 ps
+     - +56.6 ps; +3.1 and +3.1 ps
+   * - Overflow
+     - 0
+     - 0
+     - 0
+   * - Cells and macros at the stage's end
+     - 82,423
+     - 83,412
+     - 82,727
+
+clone-p8 made its last two clones after the hold repair, and hold at SS ended
+at -16.7 ps, so every round now runs ahead of the hold repair. Two earlier
+forms on pass-9's tree were stopped or set aside. In the first, a net's
+clones chained over three rounds because each round read the slews that the
+timer had found before the round (a vertex's slew is not brought up to date
+when it is read), and the chains moved the slew to their parents: a BUFx4
+delay buffer then drove five BUFx24 inputs at 56.9 ps, and one parent net
+ended at 73.9 ps. The measurement now brings every delay up to date first.
+In that form a net with 10 of 12 loads over the aim also gave 10 to the clone;
+where more than half are over, the farther half now moves. The clones' input
+nets were over the aim once, in the second round of clone-p9
+(``clock_slew_net29623``, 70.6 ps, the parent of ``wire29606``), and that
+round cloned its driver too.
+
+Neither trial was routed in detail, and no full run has the clones yet. The
+tree stage's own slew repair (``flow/cts_slew.tcl``) reads the slews in the
+same way without bringing them up to date; whether its rounds read stale
+values was not examined, since a change there moves the whole tree.
