@@ -488,6 +488,15 @@ decided.
      - -
      - 22,388 um2, 82,727 cells and macros after the global route
      - `clock-slew.rst`_
+   * - pass-9
+     - make signoff, clean clone of 34ed18c (the SRAM lead raised on the channel side, the RC refitted on pass-8's route) with an empty build folder, end to end without a stop; SIGNOFF FAIL on data slew (9 pins over 0.32 ns at SS after the ECO stage's route)
+     - +56.8 tree, +57.5 global route, +56.4 detailed route, +35.2 after the ECO round; +37.5 at sign-off (func, SS)
+     - 0
+     - +4.6 FF, +12.5 TT, +7.4 SS at sign-off
+     - 0
+     - 0 after 7 passes, and 0 after 7 passes of the ECO round's route (4,180 cells)
+     - 11,431 (sign-off's cell area), 86,601 cells and macros after the ECO round
+     - `pass-9.rst`_
 
 .. _trial-synthesis.rst: trial-synthesis.rst
 .. _clock-tree.rst: clock-tree.rst
@@ -505,3 +514,4 @@ decided.
 .. _release-1.0.rst: release-1.0.rst
 .. _clock-slew.rst: clock-slew.rst
 .. _pass-8.rst: pass-8.rst
+.. _pass-9.rst: pass-9.rst
