@@ -394,3 +394,16 @@ table. A row whose run has not been made says so.
      - low
      - The specification's clock and track budget sections are corrected.
      - -
+   * - 38
+     - The ECO stage checked slew only on the extraction it read and on
+       placement estimates after its repair. Its incremental global route
+       sent changed write data nets below the macros round the new hold
+       buffers (guides from 91 and 94 um to 325 and 300 um on pass-9), and
+       their register pins reached 0.47 ns at SS after its detailed route,
+       which sign-off failed.
+     - high
+     - Before the detailed route, the ECO stage measures every load pin of a
+       changed net on the global-route estimate at the slow corner, repairs
+       those over 272 ps and routes the changed nets globally again.
+     - electrical in the sign-off of a route through the ECO stage; the
+       stage's ``5_2_route_eco_grt_slew`` reports

@@ -873,7 +873,12 @@ buffers only, and again at the global-route stage, where a second setup round
 follows the hold round. The ECO stage after the detailed route repairs what is
 left of slew and hold on the extracted route itself, hold to 12 ps. When it
 changes a cell, it takes the wires off every net, the clock nets included, and routes the block again in
-detail from the guides (``make route FLOW_ECO=0`` leaves the stage out). The
+detail from the guides (``make route FLOW_ECO=0`` leaves the stage out). Before
+that detailed route, it estimates the changed nets on their new global route
+and measures their load pins at the slow corner: a pin over 272 ps (the
+global-route stage's 15% margin under the 0.32 ns limit) gets the same slew
+repair, and the nets that this changes are routed globally again, in up to two
+rounds, since the round's new cells can send a changed net far round. The
 router's first three passes visit the whole block in any case, so a round costs
 about as much as the first detailed route, and the new route moves hold by a
 few ps (4.1 ps at FF in pass-7), which the 12 ps margin absorbs.

@@ -76,9 +76,13 @@ proc eco_centre {iterms} {
 # along the longer side; a net whose loads over the limit lie more than repeater_reach um
 # from the driver gets a repeater halfway to them.
 proc eco_repair_slew {report repeater_cell repeater_reach split_loads} {
+  return [eco_repair_slew_pins [eco_slew_pins $report] $repeater_cell $repeater_reach $split_loads]
+}
+
+# The same repair for a list of pins, by the timer's or the database's name
+proc eco_repair_slew_pins {pins repeater_cell repeater_reach split_loads} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set pins [eco_slew_pins $report]
   set nets [dict create]
   foreach name $pins {
     set iterm [eco_iterm $name]
@@ -90,6 +94,7 @@ proc eco_repair_slew {report repeater_cell repeater_reach split_loads} {
     dict lappend nets [$net getName] $iterm
   }
   set resized 0
+  set stronger {}
   set buffers 0
   dict for {net_name over} $nets {
     set net [$block findNet $net_name]
@@ -98,8 +103,7 @@ proc eco_repair_slew {report repeater_cell repeater_reach split_loads} {
       set inst [$driver getInst]
       set master [eco_stronger_master [$inst getMaster]]
       if {$master ne ""} {
-        $inst swapMaster $master
-        incr resized
+        lappend stronger $inst $master
       }
       lassign [$driver getAvgXY] found driver_x driver_y
     } else {
@@ -134,6 +138,13 @@ proc eco_repair_slew {report repeater_cell repeater_reach split_loads} {
     }
     puts [format "eco: slew on %s, %d of %d loads over the limit, %.1f um from the driver, %d buffers" \
       $net_name [llength $over] [llength $loads] $distance [llength $groups]]
+  }
+  # The drivers are made stronger after every buffer is in. A master swap is a database edit
+  # outside the resizer, and once every net has an estimate, the next resizer command stops on
+  # the changed net that the swap leaves pending (EST-0104).
+  foreach {inst master} $stronger {
+    $inst swapMaster $master
+    incr resized
   }
   puts "eco: slew repair, [llength $pins] pins over the limit on [dict size $nets] nets, $resized drivers made stronger, $buffers buffers"
   puts "eco: [sta::max_slew_violation_count] pins over the slew limit after the repair, new nets on placement estimates"
@@ -200,4 +211,107 @@ proc eco_pins_without_access {log_file} {
   }
   close $channel
   return $pins
+}
+
+# Name and master of every cell, to find later which cells a round added or resized
+proc eco_cell_snapshot {} {
+  set snapshot [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set snapshot [$inst getName] [[$inst getMaster] getName]
+  }
+  return $snapshot
+}
+
+# Cells added or resized since a snapshot
+proc eco_cells_changed_since {snapshot} {
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $snapshot $name] || [dict get $snapshot $name] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    }
+  }
+  return $changed
+}
+
+# Signal nets on the pins of the given cells, by name
+proc eco_signal_nets_of {insts} {
+  set names [dict create]
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+      dict set names [$net getName] 1
+    }
+  }
+  return [dict keys $names]
+}
+
+# Legalize the given cells with every other placed cell locked
+proc eco_legalize {insts} {
+  set moving [dict create]
+  foreach inst $insts {
+    dict set moving [$inst getName] 1
+  }
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moving [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Load pins of the named nets whose slew at the slow corner, on the parasitics in force, is over
+# aim_ps, as database pin names; each is written to the report with its net and slew. A pin
+# without a slew (a net held constant) is listed in the report as such and left.
+proc eco_net_loads_over {net_names aim_ps report} {
+  sta::find_delays
+  set scene [sta::find_scene slow]
+  set block [ord::get_db_block]
+  set channel [open $report w]
+  puts $channel "# Load pins over $aim_ps ps at the slow corner, on nets changed by the ECO round"
+  set over {}
+  set pins 0
+  set no_slew 0
+  foreach net_name $net_names {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      close $channel
+      error "eco: no net $net_name"
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set pin [get_pins -quiet [$iterm getName]]
+      if {[llength $pin] != 1} {
+        close $channel
+        error "eco: the timer has no pin [$iterm getName]"
+      }
+      incr pins
+      set worst ""
+      foreach vertex [$pin vertices] {
+        foreach edge {rise fall} {
+          set text [$vertex slew_scenes_string $edge [list $scene] max 0 6]
+          if {[string is double -strict $text] && ($worst eq "" || $text > $worst)} {
+            set worst $text
+          }
+        }
+      }
+      if {$worst eq ""} {
+        puts $channel [format "%-70s %-50s no slew" [$iterm getName] $net_name]
+        incr no_slew
+      } elseif {$worst > $aim_ps} {
+        puts $channel [format "%-70s %-50s %6.1f" [$iterm getName] $net_name $worst]
+        lappend over [$iterm getName]
+      }
+    }
+  }
+  puts $channel "# [llength $over] of $pins load pins on [llength $net_names] nets over the aim, $no_slew without a slew"
+  close $channel
+  puts "eco: [llength $over] of $pins load pins on [llength $net_names] changed nets over $aim_ps ps at the slow corner, $no_slew without a slew"
+  return $over
 }

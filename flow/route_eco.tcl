@@ -4,9 +4,10 @@
 # and writes 5_2_route.odb again, from which the flow goes on to the filler cells. One round:
 # repair slew and hold on the extraction (eco_repair.tcl), legalize the new and resized cells
 # with every other cell locked, route the changed nets again globally, then in detail, and
-# report on a new extraction. Every net, the clock nets too, is routed again in detail from its
-# guide. The database is written before the new extraction, because extract_parasitics takes the
-# router's patches off the wires.
+# report on a new extraction. Before the detailed route, the changed nets' slew is checked on
+# the new global route and repaired there. Every net, the clock nets too, is routed again in
+# detail from its guide. The database is written before the new extraction, because
+# extract_parasitics takes the router's patches off the wires.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
 set flow_dir $::env(FLOW_DIR)
@@ -32,13 +33,10 @@ report_stage 5_2_route_eco_before
 # made here would reach the final route without a hold repair on its own extraction.
 source $flow_dir/clock_clone.tcl
 clock_clone_over 60.0 $reports/5_2_route_eco_clock_slew_before.rpt
+source $flow_dir/eco_repair.tcl
 
-# Remember every cell's master and place
-set before_inst [dict create]
-foreach inst [$block getInsts] {
-  set bbox [$inst getBBox]
-  dict set before_inst [$inst getName] [list [[$inst getMaster] getName] [$bbox xMin] [$bbox yMin] [$inst getOrient]]
-}
+# Remember every cell's master
+set before_cells [eco_cell_snapshot]
 
 # Repair inside an incremental global route, so that the changed nets get new guides
 global_route -start_incremental
@@ -46,7 +44,6 @@ global_route -start_incremental
 # Slew first, then hold with the hold buffers, both on the extraction, with scan_enable free
 # so that shift gets hold repair too. The route's setup slack is left as it stands; a hold
 # buffer goes only where the endpoint's setup slack has room for it.
-source $flow_dir/eco_repair.tcl
 est::set_parasitics_src placement
 set hold_cell [lindex [exec cat $::env(FLOW_TECH_DIR)/hold_buffers.txt] 0]
 eco_repair_slew $reports/5_2_route_eco_slew.rpt BUFx6f_ASAP7_75t_L 30.0 8
@@ -54,29 +51,9 @@ eco_repair_hold $hold_cell $::env(ECO_HOLD_MARGIN) 40.0
 report_check_types -max_slew -max_capacitance -violators > $reports/5_2_route_eco_limits.rpt
 
 # Legalize the new and resized cells only
-set changed_insts {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before_inst $name]} {
-    lappend changed_insts $inst
-    continue
-  }
-  if {[lindex [dict get $before_inst $name] 0] ne [[$inst getMaster] getName]} {
-    lappend changed_insts $inst
-  }
-}
+set changed_insts [eco_cells_changed_since $before_cells]
 puts "route_eco: [llength $changed_insts] new or resized cells"
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed_insts $inst] < 0} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+eco_legalize $changed_insts
 
 # Take the wires off every net but the supplies, keeping the guides, and route the block again
 # in detail. An incremental round that kept the other nets' wires took as long, since the
@@ -103,6 +80,45 @@ if {[llength $changed_insts]} {
 if {[catch {global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt} message]} {
   puts "route_eco: incremental global route failed ($message), routing every net globally again"
   global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $reports/congestion_eco.rpt
+}
+
+# Check the changed nets' slew on the new global route before the detailed route. The round's
+# cells crowd the channels, and the incremental route takes some changed nets far round: on
+# pass-9 the guides of two write data nets below the macros grew from 91 and 94 um to 325 and
+# 300 um, and their register pins went from 0.13 ns after the detailed route to 0.47 ns at SS,
+# over the 0.32 ns data slew limit, where no check saw them until sign-off. A load pin of a
+# changed net over 272 ps at the slow corner on the global-route estimate (the global-route
+# stage's 15% slew margin) gets the slew repair, and the nets that it changes are routed
+# globally again, in up to two rounds. Nets left over the aim are reported, and the new
+# extraction below shows what the detailed route made of them.
+if {[llength $changed_insts]} {
+  for {set round 1} {$round <= 2} {incr round} {
+    estimate_parasitics -global_routing
+    set over [eco_net_loads_over [eco_signal_nets_of [eco_cells_changed_since $before_cells]] 272.0 \
+      $reports/5_2_route_eco_grt_slew_$round.rpt]
+    if {![llength $over]} {
+      break
+    }
+    # Every net is estimated from placement before the edits, so that the resizer's commands
+    # keep to placement estimates inside the incremental route, as in the first repair, and
+    # again after them, since a master swap leaves its net pending in the estimator and the
+    # next resizer command would stop on it (EST-0104 on a probe of pass-9's ECO stage).
+    set round_cells [eco_cell_snapshot]
+    estimate_parasitics -placement
+    global_route -start_incremental
+    eco_repair_slew_pins $over BUFx6f_ASAP7_75t_L 30.0 8
+    estimate_parasitics -placement
+    set round_changed [eco_cells_changed_since $round_cells]
+    puts "route_eco: slew round $round on the global route, [llength $round_changed] new or resized cells"
+    eco_legalize $round_changed
+    if {[catch {global_route -end_incremental -congestion_report_file $reports/congestion_eco_slew_$round.rpt} message]} {
+      puts "route_eco: incremental global route failed ($message), routing every net globally again"
+      global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $reports/congestion_eco_slew_$round.rpt
+    }
+  }
+  estimate_parasitics -global_routing
+  eco_net_loads_over [eco_signal_nets_of [eco_cells_changed_since $before_cells]] 272.0 \
+    $reports/5_2_route_eco_grt_slew.rpt
 }
 
 # Route in detail with the flow's own settings, unless nothing changed
@@ -165,3 +181,5 @@ foreach corner {slow fast} {
 }
 report_stage 5_2_route_eco
 clock_clone_over 60.0 $reports/5_2_route_eco_clock_slew.rpt
+report_check_types -max_slew -max_capacitance -violators > $reports/5_2_route_eco_limits_routed.rpt
+puts "route_eco: [sta::max_slew_violation_count] pins over the slew limit on the new extraction (report only)"
