@@ -498,6 +498,16 @@ decided.
      - 11,431 (sign-off's cell area), 86,601 cells and macros after the ECO round
      - `pass-9.rst`_
 
+   * - eco-p9
+     - the ECO stage of f1e3965 on a copy of pass-9's build (net-name stage and the ECO round, with the RC refitted on pass-9's route), stopped before its detailed route
+     - +56.4 (the route's extraction, before the round)
+     - 0
+     - -15.7 FF, -17.3 SS before; 4,176 hold buffers to 12 ps
+     - -
+     - -
+     - 14 load pins of changed nets over 272 ps at SS on the round's global route, 0 after 6 repeaters and 6 stronger drivers
+     - `eco.rst`_
+
 .. _trial-synthesis.rst: trial-synthesis.rst
 .. _clock-tree.rst: clock-tree.rst
 .. _trial/README.rst: trial/README.rst

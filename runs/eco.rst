@@ -188,3 +188,56 @@ own (``flow/final_def_stubs.tcl``, after ``write_def``). On so6's DEF it split
 of the database's wire boxes with the new GDS found none missing on any layer,
 with the flattened geometry unchanged on every layer. The sign-off check
 itself has not yet been run on a GDS written this way.
+
+The changed nets' slew on the round's global route (eco-p9)
+------------------------------------------------------------
+
+pass-9 failed sign-off on data slew after its ECO round (``pass-9.rst``). A
+reading of its databases showed where the length came from: in the detailed
+route's database the global-route guides of ``u_fetch.ingress_data_q[1]`` and
+``net22546`` summed to 91.2 and 94.1 um; in the ECO round's database, after
+its incremental global route, to 324.9 and 299.8 um (the sum of each guide
+box's longer side, all layers). Both nets had gained a hold buffer in the
+round, so the incremental route chose their new paths among the round's other
+4,175 buffers, and the detailed route followed the guides. The round's slew
+check had run before that route, on the extraction, and after its repair only
+on placement estimates.
+
+From commit f1e3965 the stage estimates every net from the new global route
+before its detailed route and measures each load pin of a net that a new or
+resized cell touches at the slow corner. A pin over 272 ps (the global-route
+stage's 15% margin under 0.32 ns) gets the stage's slew repair (a stronger
+driver; a repeater halfway to the loads over the aim), and the nets are routed
+globally again, in up to two rounds.
+
+eco-p9 ran the stage of f1e3965, up to the detailed route, on a copy of
+pass-9's build: the net-name stage again on pass-9's detailed route, then the
+ECO round. It repeated pass-9's round (28 slew pins on 2 nets, 3 buffers and
+2 stronger drivers; 4,176 hold buffers in three rounds, against 4,175 in
+pass-9, since the copy was built with the RC refitted on pass-9's route). On
+the new global route::
+
+   eco: 14 of 10494 load pins on 7657 changed nets over 272.0 ps at the slow corner, 0 without a slew
+
+The 14 pins lie on 6 write data nets below the macros, and include the pins
+that sign-off failed (448.6 ps at ``u_fetch.g_write[0].write_data_q[1]`` D
+and 468.8 ps at ``u_fetch.g_write[2].write_data_q[71]`` D on the estimate,
+against 0.471 and 0.393 ns on the flow's extraction of pass-9's ECO route).
+The repair put one repeater on each net and made its 6 drivers stronger; the
+second global route left none over 272 ps, and the two nets' guides summed to
+72.4 and 84.9 um::
+
+   eco: slew repair, 14 pins over the limit on 6 nets, 6 drivers made stronger, 6 buffers
+   route_eco: slew round 1 on the global route, 12 new or resized cells
+   eco: 0 of 10512 load pins on 7669 changed nets over 272.0 ps at the slow corner, 0 without a slew
+
+Two earlier copies of the probe stopped in the repair with EST-0104
+(inconsistent parasitics state): once every net has an estimate, a master
+swap leaves its net pending in the estimator and the next ``insert_buffer``
+refuses to start. The repair now inserts its buffers first and swaps the
+masters last, and the round estimates every net from placement before and
+after its edits.
+
+Not run: the probe stopped before the detailed route, so what that route and
+a new extraction make of the repaired nets is not known from it; the next
+full run is the first to route them.
