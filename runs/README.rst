@@ -508,6 +508,25 @@ decided.
      - 14 load pins of changed nets over 272 ps at SS on the round's global route, 0 after 6 repeaters and 6 stronger drivers
      - `eco.rst`_
 
+   * - pass-10
+     - make signoff, clean clone of 6edb268 (the RC refitted on pass-9's route), advanced during its tree stage to f1e3965, whose change touches only the ECO stage's scripts; stopped about 75 minutes in, in the tree or global-route stage, when the machine was shut down, and its build folder was lost with it
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - this table
+   * - pass-11
+     - make signoff, clean clone of b26fa94 (the flow of f1e3965: the RC refitted on pass-9's route, the clock driver clones and the ECO round's slew check on its global route) with an empty build folder; started at 09:25 and in progress
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `pass-11.rst`_
+
 .. _trial-synthesis.rst: trial-synthesis.rst
 .. _clock-tree.rst: clock-tree.rst
 .. _trial/README.rst: trial/README.rst
@@ -525,3 +544,4 @@ decided.
 .. _clock-slew.rst: clock-slew.rst
 .. _pass-8.rst: pass-8.rst
 .. _pass-9.rst: pass-9.rst
+.. _pass-11.rst: pass-11.rst
