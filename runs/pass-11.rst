@@ -35,6 +35,48 @@ Stages
      - Time
      - Figures
    * - Synthesis, floorplan, placement
-     - -
-     - -
-     - -
+     - 09:51
+     - 26 min
+     - placement +116.6 ps (func, SS): missed by 3.4 ps
+   * - Tree
+     - 10:51
+     - 60 min
+     - func setup -185.2 ps before repair, +37.5 ps after it on the global-route estimate, +71.8 ps on the placement estimate (the stage_margins figure); hold -42.1 ps FF, -59.9 ps SS before repair, -34.7 ps FF, -18.2 ps SS before the global-route stage
+
+Placement and tree margins
+--------------------------
+
+The placement and tree figures above come from the stage_margins script run
+by hand on ``3_place.odb`` and ``4_cts.odb`` as each stage ended, with the
+same wire estimates and constraints as the own check. The refit of
+pass-9's route lowered placement from pass-9's +120.1 ps to +116.6 ps and
+raised the tree stage from +56.8 ps to +71.8 ps.
+
+At placement only three endpoints are under +120 ps, all of them the
+scheduler's grant loop: port 2's slot pointer bit 1 drives about 130 loads
+through three or four buffer levels (182 to 245 ps at SS) before the slot
+comparisons of the arbiter or the readiness lookup::
+
+   u_sched.g_port[1].u_port.slot[0]$_DFFE_PP_/D          116.6  from g_port[2] slot[1]
+   u_sched.g_port[2].u_port.ready_stay_q$_SDFF_PN0_/D    118.8  from g_port[2] slot[1]
+   u_sched.g_port[1].u_port.slot[2]$_DFFE_PP_/D          118.8  from g_port[2] slot[1]
+   u_sched.g_port[2].u_port.slot[0]$_DFFE_PP_/D          120.1  from g_port[2] older[4]
+
+After the tree, 12 endpoints are under +80 ps, in three groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Endpoints under +80 ps
+     - Worst
+   * - the tracker's busy register through the free slot and group room to the
+       owner gate enables, the fetch ring tail and the scheduler ports' tail
+     - 8
+     - +71.8 ps (slot 4's owner gate enable)
+   * - the scheduler's grant loop (slot pointer to slot pointer)
+     - 3
+     - +75.9 ps
+   * - an accepted ack to the tracker's presence gate enable
+     - 1
+     - +76.5 ps
