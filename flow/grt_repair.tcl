@@ -13,6 +13,18 @@ estimate_parasitics -global_routing
 # nets; left pending, that list stopped the incremental route's next estimate (EST-0104), so
 # the round estimates every net again before the changed nets are routed.
 source $flow_dir/clock_clone.tcl
+
+# Route the changed nets, and the whole block again where the incremental route leaves overflow
+# On pass-11 the first clone round's incremental route ended on GRT-0116 after five clones, where
+# the full route of the same tree had none. The full route is run without -allow_congestion, so
+# the stage still stops on overflow that it cannot clear.
+proc grt_route_changed {report} {
+  if {[catch {global_route -end_incremental -congestion_report_file $report} message]} {
+    puts "grt: incremental route left overflow ($message), so the whole block is routed again"
+    global_route -congestion_iterations 30 -congestion_report_file $report -verbose
+  }
+}
+
 proc grt_clock_clone_round {report} {
   set over [clock_clone_over 54.0 $report]
   if {![llength $over]} {
@@ -22,7 +34,7 @@ proc grt_clock_clone_round {report} {
   set clones [clock_clone_repair_nets $over]
   estimate_parasitics -placement
   detailed_placement
-  global_route -end_incremental
+  grt_route_changed [file rootname $report]_congestion.rpt
   estimate_parasitics -global_routing
   return [llength $clones]
 }
@@ -49,7 +61,7 @@ source $flow_dir/hold_repair.tcl
 
 # Legalize the new cells and route what changed
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/congestion_post_repair.rpt
+grt_route_changed $report_dir/congestion_post_repair.rpt
 estimate_parasitics -global_routing
 source $flow_dir/stage_report.tcl
 report_stage 5_grt_after_hold
@@ -62,7 +74,7 @@ set_case_analysis 0 [get_ports scan_enable]
 repair_timing -setup -setup_margin 50 -repair_tns 100 -skip_buffer_removal -verbose
 unset_case_analysis [get_ports scan_enable]
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/congestion_post_repair_setup.rpt
+grt_route_changed $report_dir/congestion_post_repair_setup.rpt
 estimate_parasitics -global_routing
 clock_clone_over 54.0 $report_dir/5_grt_clock_slew.rpt
 write_guides $::env(RESULTS_DIR)/route.guide
