@@ -22,6 +22,25 @@ recorded beyond its row in the runs table.
 A CI run of a clean clone of b26fa94 with an empty HOME shared the machine
 with this run's synthesis and placement.
 
+The run stopped at 11:24 in the global-route stage, on the incremental
+route after the first clock clone round::
+
+   clock_clone: 12614 clock network load pins measured, 5 nets with a pin over 54.0 ps at the slow corner, worst 64.9 ps
+   clock_clone: 5 drivers cloned or moved
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+The full route of the same tree, 13 min 47 s earlier in the stage, had no
+overflow on any layer (M2 44.7%, M4 44.2%, M6 48.6% used). The incremental
+route of the five split clock nets and the cells that legalization moved
+(4.3 um in all) left overflow that it did not clear, and the stage's
+incremental routes were written without a fallback. Commit d9de1b6 routes the
+whole block again, with 30 congestion iterations, wherever one of the stage's
+incremental routes ends with overflow. At 11:39 the build was continued from
+its own ``4_cts.odb`` with d9de1b6 checked out in the clone (``make signoff``
+again, which starts at the global route). That continuation is not a clean
+run, so it cannot sign the block off; its figures are recorded below as
+pass-11 from the global route on.
+
 This record is written while the run goes on, one stage at a time.
 
 Stages
