@@ -283,6 +283,16 @@ would not do, because a slot held by a tile that never acks can be more than
 2 x ``SLOTS`` allocations old, and a serial comparison would then invert the
 order.
 
+Each port also keeps its delivery slot as a one-hot copy beside the binary
+pointer, loaded from the same choice in the same cycle. The arbiter compares
+slots and looks up the older vector through the one-hot copy, and the binary
+pointer serves the readiness lookup, the row and the command fields. The
+binary pointer alone drove about 130 loads through three or four buffer
+levels at placement, where the grant loop from one port's pointer to
+another's set the stage's worst slack. With every slot busy an idle port's
+staged one-hot copy is zero while its binary pointer reads slot 0; such a port
+makes no request, so neither is read.
+
 Each bank's read command register holds the valid bit, the delivery mask, the
 row, the slot, the beat number and the error bit, which is the slot's error
 flag on beat 63 and 0 on every other beat. The valid bit and the mask have a

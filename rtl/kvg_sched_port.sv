@@ -26,6 +26,7 @@ module kvg_sched_port #(
   input  logic                   grant,
   output logic                   request,
   output logic [SLOT_BITS-1:0]   slot,
+  output logic [SLOTS-1:0]       slot_onehot,
   output logic [BEAT_BITS-1:0]   beat,
   output logic [BANK_BITS-1:0]   bank,
   output logic [ROW_BITS-1:0]    row,
@@ -48,6 +49,7 @@ module kvg_sched_port #(
   logic [SLOT_BITS:0]     tail_q;
   logic [SLOT_BITS-1:0]   oldest_q;
   logic [SLOT_BITS-1:0]   slot_q;
+  logic [SLOTS-1:0]       slot_onehot_q;
   logic [SLOT_BITS-1:0]   next_slot_q;
   logic [BEAT_BITS-1:0]   beat_q;
   logic [SLOTS-1:0]       older_q;
@@ -203,9 +205,19 @@ module kvg_sched_port #(
     end
   end
 
+  // Decode the current and next slots
+  // The arbiter compares slots through this one-hot copy, to keep the binary slot's readiness lookup off the grant loop.
+  // With every slot busy the staged one-hot slot is zero, but a port is then idle and requests nothing.
+  logic [SLOTS-1:0] view_current_onehot;
+  logic [SLOTS-1:0] view_next_onehot;
+
+  assign view_current_onehot = active ? slot_onehot_q : free_onehot;
+  assign view_next_onehot = next_valid ? (SLOTS'(1) << next_slot_q) : free_onehot;
+
   always_ff @(posedge clk) begin
     oldest_q <= ack_accept ? view_after_oldest : view_oldest;
     slot_q <= advance ? view_next : view_current;
+    slot_onehot_q <= advance ? view_next_onehot : view_current_onehot;
     next_slot_q <= advance ? view_skip : view_next;
     older_q <= older_d;
   end
@@ -260,6 +272,7 @@ module kvg_sched_port #(
   end
 
   assign slot = slot_q;
+  assign slot_onehot = slot_onehot_q;
   assign beat = beat_q;
   assign older = older_q;
 

@@ -78,6 +78,7 @@ module kvg_scheduler #(
   logic [PORTS-1:0]     grant;
   logic [PORTS-1:0]     ack_reject;
   logic [SLOT_BITS-1:0] port_slot [PORTS];
+  logic [SLOTS-1:0]     port_onehot [PORTS];
   logic [BEAT_BITS-1:0] port_beat [PORTS];
   logic [BANK_BITS-1:0] port_bank [PORTS];
   logic [ROW_BITS-1:0]  port_row [PORTS];
@@ -108,6 +109,7 @@ module kvg_scheduler #(
       .grant         (grant[port]),
       .request       (request[port]),
       .slot          (port_slot[port]),
+      .slot_onehot   (port_onehot[port]),
       .beat          (port_beat[port]),
       .bank          (port_bank[port]),
       .row           (port_row[port]),
@@ -131,8 +133,8 @@ module kvg_scheduler #(
           yields[port][other] = 1'b0;
         end else begin
           yields[port][other] = (port_bank[port] == port_bank[other])
-                              & (port_older[port][port_slot[other]]
-                                 | ((port_slot[port] == port_slot[other]) & (port_beat[other] < port_beat[port])));
+                              & (|(port_older[port] & port_onehot[other])
+                                 | (|(port_onehot[port] & port_onehot[other]) & (port_beat[other] < port_beat[port])));
         end
       end
     end
@@ -158,7 +160,7 @@ module kvg_scheduler #(
 
   always_comb begin
     for (int port = 0; port < PORTS; port++) begin
-      port_last_error[port] = (port_beat[port] == BEAT_BITS'(LAST_BEAT)) & slot_error[port_slot[port]];
+      port_last_error[port] = (port_beat[port] == BEAT_BITS'(LAST_BEAT)) & |(slot_error & port_onehot[port]);
     end
     for (int bank = 0; bank < BANKS; bank++) begin
       bank_row[bank] = '0;
