@@ -527,6 +527,16 @@ decided.
      - -
      - `pass-11.rst`_
 
+   * - place-o1
+     - make place of 2296830 (the scheduler's one-hot slot copy), beside pass-11's global route
+     - +119.6 placement (func, the stage_margins timing)
+     - 0
+     - -
+     - -
+     - -
+     - 73,017 cells after placement
+     - `pass-11.rst`_
+
 .. _trial-synthesis.rst: trial-synthesis.rst
 .. _clock-tree.rst: clock-tree.rst
 .. _trial/README.rst: trial/README.rst

@@ -99,3 +99,38 @@ After the tree, 12 endpoints are under +80 ps, in three groups:
    * - an accepted ack to the tracker's presence gate enable
      - 1
      - +76.5 ps
+
+The one-hot slot copy (place-o1)
+--------------------------------
+
+The grant loop at placement is the scheduler path that the plan's known risks
+name. Commit 2296830 gives each scheduler port a one-hot copy of its delivery
+slot, loaded from the same choice in the same cycle, and the arbiter's slot
+comparisons and older-slot lookup read that copy, so that the binary pointer
+keeps only the readiness lookup, the row and the command fields. The trial
+place-o1 ran that commit through placement (``make place``, 8 threads, beside
+pass-11's global route) and read it with the same stage_margins timing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement, func, SS
+     - pass-11 (b26fa94)
+     - place-o1 (2296830)
+   * - worst endpoint
+     - +116.6 ps, grant loop
+     - +119.6 ps, tracker busy register to port 5's tail
+   * - grant loop
+     - +116.6 ps
+     - +121.4 ps (from port 6's beat counter into its one-hot copy)
+   * - cells after placement
+     - 72,845
+     - 73,017
+
+The grant loop gained 4.8 ps and is no longer the worst path, but the
+placement stage still misses +120 ps by 0.4 ps on the allocation path, which
+the tree stage also has as its worst group. The CI run of the commit's clean
+clone passed, with the same two mutant survivors as before. In the bench run
+beside the flow one more mutant, the lost reset of bank 1's pending valid
+register, was left undecided and counted as a survivor; the CI run proved it
+equivalent. No tree, route or sign-off run has this commit yet.
