@@ -68,6 +68,7 @@ proc clock_clone_over {aim_ps report} {
   set over {}
   set channel [open $report w]
   set pins 0
+  set worst_all 0.0
   dict for {net_name pins_of_net} [clock_clone_network_loads] {
     set worst 0.0
     set names {}
@@ -80,15 +81,15 @@ proc clock_clone_over {aim_ps report} {
       }
       set worst [expr {max($worst, $slew)}]
     }
+    set worst_all [expr {max($worst_all, $worst)}]
     if {[llength $names]} {
       lappend over [list $net_name $worst [llength $names] [llength $pins_of_net] $names]
     }
   }
   close $channel
   set over [lsort -real -decreasing -index 1 $over]
-  set worst [expr {[llength $over] ? [lindex $over 0 1] : 0.0}]
-  puts [format "clock_clone: %d clock network load pins measured, %d nets with a pin over %.1f ps at the slow corner, worst %.1f ps" \
-    $pins [llength $over] $aim_ps $worst]
+  puts [format "clock_clone: %d clock network load pins measured, %d nets with a pin over %.1f ps at the slow corner, worst pin %.1f ps" \
+    $pins [llength $over] $aim_ps $worst_all]
   return $over
 }
 
