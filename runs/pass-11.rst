@@ -61,6 +61,14 @@ Stages
      - 10:51
      - 60 min
      - func setup -185.2 ps before repair, +37.5 ps after it on the global-route estimate, +71.8 ps on the placement estimate (the stage_margins figure); hold -42.1 ps FF, -59.9 ps SS before repair, -34.7 ps FF, -18.2 ps SS before the global-route stage
+   * - Global route (first attempt)
+     - 11:24
+     - 33 min
+     - 0 overflow on the full route; stopped by GRT-0116 on the incremental route after 5 clock clones
+   * - Global route and congestion map (continued with d9de1b6)
+     - 13:31
+     - 1 h 52 min
+     - two full routes (the fallback fired once, after the first clone round), 8 clock clones in two rounds, 257 slew buffers, about 2,600 hold buffers from -32.0 ps FF (1,288 endpoints) to +4.8 ps FF, +5.0 ps SS; func setup +53.2 ps (the stage_margins timing); overflow 0; 83,835 cells and macros
 
 Placement and tree margins
 --------------------------
@@ -134,3 +142,18 @@ clone passed, with the same two mutant survivors as before. In the bench run
 beside the flow one more mutant, the lost reset of bank 1's pending valid
 register, was left undecided and counted as a survivor; the CI run proved it
 equivalent. No tree, route or sign-off run has this commit yet.
+
+Hold at the global-route stage
+------------------------------
+
+The stage's hold repair started from -32.0 ps at FF on 1,288 endpoints, where
+pass-9's took 210 buffers, and it needed about 2,600 buffers and 1,200
+iterations, most of them on the score pipe's first stage and the egress ack
+slot registers, that is on input stems. The tree stage had left hold at
+-12.1 ps FF (TNS -0.19 ns) on its own global route but at -34.7 ps
+(TNS -20.1 ns) on the placement estimate that ``4_cts.odb`` is measured
+with. The stage's two full routes and eight clock clones lie between the tree
+stage's route and the one that the hold repair saw, and which of them moved
+the input stems' hold was not measured. The worst hold endpoint after the
+stage is ``u_sched.g_port[0].u_port.ack_slot[2]`` at +4.3 ps (FF, func), with
+11,437 endpoints under +30 ps.
