@@ -68,7 +68,7 @@ Stages
    * - Global route and congestion map (continued with d9de1b6)
      - 13:31
      - 1 h 52 min
-     - two full routes (the fallback fired once, after the first clone round), 8 clock clones in two rounds, 257 slew buffers, about 2,600 hold buffers from -32.0 ps FF (1,288 endpoints) to +4.8 ps FF, +5.0 ps SS; func setup +53.2 ps (the stage_margins timing); overflow 0; 83,835 cells and macros
+     - two full routes (the fallback fired once, after the first clone round), 8 clock clones in two rounds, 257 slew buffers, 2,685 hold buffers from -32.0 ps FF (1,288 endpoints) to +4.8 ps FF, +5.0 ps SS; func setup +53.2 ps (the stage_margins timing); overflow 0; 83,835 cells and macros
 
 Placement and tree margins
 --------------------------
@@ -147,9 +147,9 @@ Hold at the global-route stage
 ------------------------------
 
 The stage's hold repair started from -32.0 ps at FF on 1,288 endpoints, where
-pass-9's took 210 buffers, and it needed about 2,600 buffers and 1,200
+pass-9's took 210 buffers, and it needed 2,685 buffers and about 1,200
 iterations, most of them on the score pipe's first stage and the egress ack
-slot registers, that is on input stems. The tree stage had left hold at
+slot registers, that is on input stems. The tree stage, after its own 5,546 hold buffers, had left hold at
 -12.1 ps FF (TNS -0.19 ns) on its own global route but at -34.7 ps
 (TNS -20.1 ns) on the placement estimate that ``4_cts.odb`` is measured
 with. The stage's two full routes and eight clock clones lie between the tree
