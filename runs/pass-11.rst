@@ -157,3 +157,27 @@ stage's route and the one that the hold repair saw, and which of them moved
 the input stems' hold was not measured. The worst hold endpoint after the
 stage is ``u_sched.g_port[0].u_port.ack_slot[2]`` at +4.3 ps (FF, func), with
 11,437 endpoints under +30 ps.
+
+Where the hold buffers go
+-------------------------
+
+The two stages' 8,231 hold buffers stand mostly on input stems. On the
+global-route estimate of ``5_1_grt.odb`` at FF, an input's launch counts from
+the clock pin that the port budgets take as the mean arrival (here
+``u_regs.u_core.pages_done_q[9]``, reached at 345.1 ps on the early side), and
+its register captures on the late side (392.5 ps for
+``u_score.stage_1_q[565]`` in the west column), with 8 ps of uncertainty
+and a 5 ps hold time. No clock reconvergence credit is given for a reference
+pin, so the 5% derates act on the whole 176 ps of trunk that both clock
+paths share. That input needs about 60 ps of stem delay, which six cells
+give::
+
+   345.1   input external delay (reference pin, early)
+   409.9   data arrival after hold37744, hold33548, hold37745, wire11699, hold33549, place26847
+   405.5   data required (392.5 capture clock, +8.0 uncertainty, +5.0 hold)
+     4.4   slack
+
+The egress ack slot inputs in the band have seven such cells each. A
+shorter insertion delay, or registers of the input ports on a branch that
+arrives near the reference pin, would cut this need at its cause; neither is
+written.
