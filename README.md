@@ -85,7 +85,7 @@ make picture                  # the final layout's cells coloured by unit
 - The specification's figures that rest on the SRAM views (the 218 ps read, the 50 ps hold, 4 mW a macro) are estimates, because the macros have typical-only timing and no characterized power.
 - Two clock gates take their enables from the R channel inputs (`u_fetch.u_ingress_gate` and `u_fetch.u_error_gate`), unlike the specification's rule that a gate's enable comes from a register or one gate after one. Timing meets, but the error gate's enable was the worst path after the tree in cts-8 (+63.2 ps), so registering the response ahead of it is the first RTL change that a report would justify.
 - The tree by region puts `core_clk`'s root beside its pin at the middle of the north edge and a trunk along the top of the band, so its mean arrival at SS is 541.8 ps in pass-8 against 486.8 ps for the old tree in pass-2n. The 5% derates on that latency cost paths between regions setup at SS and inputs hold at FF, and the west column's `score_in` stems held about 3,200 hold buffers in pass-5.
-- With the RC fit now absorbing routed length, the placement estimate is more pessimistic than before the fit. pass-5's placement meets the +120 ps margin (+125.7 ps, the scheduler's pointer checks) only since the R pins were spread, which moved the fetch ring pointer (+51.1 ps in pass-4) off the gap's west corner. Every input stem needs 20 to 40 ps of hold delay at FF against the mean clock arrival, so the west column holds about 3,200 hold buffers on the `score_in` stems, and their delay at SS limits the tree stage.
+- With the RC fit now absorbing routed length, the placement estimate is more pessimistic than before the fit. pass-5's placement meets the +120 ps margin (+125.7 ps, the scheduler's pointer checks) only since the R pins were spread, which moved the fetch ring pointer (+51.1 ps in pass-4) off the gap's west corner. Every input stem needs 20 to 40 ps of hold delay at FF against the mean clock arrival, so the west column holds about 3,200 hold buffers on the `score_in` stems, and their delay at SS limits the tree stage. In pass-11 the tree and global-route stages put in 8,231 hold buffers, mostly on input stems: at FF an input counts from the budgets' reference pin on the early side and its register captures on the late side, with no reconvergence credit for the 176 ps of trunk that both clock paths share, so a west-column score input needs about 60 ps of stem (`runs/pass-11.rst`).
 - The tree stage misses its +80 ps margin in pass-6, pass-7 and pass-8 on one path (+55.7 ps): the core reset synchronizer sits at the top of the west column, and the reset reaches egress port 7's clock gate enable about 270 um away, where the gate's clock arrives 222 ps before the synchronizer's. A trial that fixed the synchronizer at the foot of the centre gap during global placement (tree-r1) raised that path to +72.5 ps and left the tracker's clock gate enables at +65.2 ps, so the gate enables, whose clocks arrive above their registers' leaves, are the common limit; enables computed a cycle earlier in the RTL, or a registered copy of the reset for each region, are the candidates. The `hclk` logic moved into the band below the west column, and the core side of the register block stays at the column's top, whose square below the old corner still holds 61% after placement.
 - The ECO stage routes every net again from its guide, the clock nets included, so it costs about as long as the first detailed route (1 h 52 min at 8 threads in pass-7). Three faults stopped it on drt-6 and one on pass-6, and all four are fixed (`runs/eco.rst`, `runs/pass-7.rst`): the net-name and ECO stages extracted before writing, which took the router's patches off every wire; the detailed router laid tracks on every net's guide over the wires already there (1.66 million violations); the resizer's commands estimated every net again from placement, so the repair missed 48 of the extraction's 56 slew pins; and pass-6's round kept the clock wires without guides, and its route stalled at 1,177 violations. Each of the router's first three passes visits the whole block whatever the round's size, and both incremental rounds on drt-6 that reached the third pass stopped on the same scan enable pin without an access point (DRT-1231), not yet explained. The round repairs hold to 12 ps, since the new route took 4.1 ps of it at FF in pass-7, and that margin costs 2,503 hold buffers where 5 ps took 183. In pass-9 the detailed route left hold at -15.7 ps at FF, the round took 4,175 hold buffers, and its route of the whole block took write data nets below the macros about 2.5 times as long as before, to 0.469 ns of slew at SS, which sign-off fails: the round checked slew again only on placement estimates (`runs/pass-9.rst`). The round now checks the slew of every load pin of the nets it changed on its own global route and repairs them before its detailed route (probe eco-p9 on pass-9's build, `runs/eco.rst`: 14 pins over 272 ps, 0 after 12 cells); pass-11 is the first full run with that check, and the hold buffer count, which sets the route's length, is unchanged.
 - drt-6's GDS lacked 15 M2 pieces of its database, because KLayout's DEF reader joins a route's 3 nm end segment into the segment before it and loses the extension at the joint. The final stage therefore writes those segments as paths of their own in the DEF (`flow/final_def_stubs.tcl`), which restored all 15 in a GDS streamed from so6's DEF. On pass-7's route it found no such segment.
