@@ -41,7 +41,11 @@ again, which starts at the global route). That continuation is not a clean
 run, so it cannot sign the block off; its figures are recorded below as
 pass-11 from the global route on.
 
-This record is written while the run goes on, one stage at a time.
+The detailed route of the continued build started at 13:31. Its first pass
+ended at about 15:10 with 30,248 violations, and its second pass had begun
+when this record was last written, at 15:30; the route, the ECO stage, the
+final stage, sign-off and the own checks of pass-11 had not run by then, so
+this record has no figures for them.
 
 Stages
 ------
@@ -181,3 +185,17 @@ The egress ack slot inputs in the band have seven such cells each. A
 shorter insertion delay, or registers of the input ports on a branch that
 arrives near the reference pin, would cut this need at its cause; neither is
 written.
+
+What the next full run needs
+----------------------------
+
+* A clean ``make signoff`` of the present commit, started at the top of a
+  session. The continued global-route stage took 1 h 52 min with its fallback
+  route, and the first pass of the detailed route 1 h 40 min, so the whole
+  run can exceed pass-9's 6 h 54 min.
+* Less hold repair on input stems, by its cause (the early reference pin
+  against the late capture and the shared trunk's derate), so that the ECO
+  round adds tens to hundreds of cells and does not route the block again.
+* The allocation path from the tracker's busy register, which limits both the
+  placement (+119.6 ps with the one-hot slot copy) and the tree stage
+  (+71.8 ps).
