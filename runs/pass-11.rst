@@ -189,8 +189,8 @@ written.
 What the next full run needs
 ----------------------------
 
-* A clean ``make signoff`` of the present commit, started at the top of a
-  session. The continued global-route stage took 1 h 52 min with its fallback
+* A clean ``make signoff`` of the present commit, with about eight hours in
+  hand for it. The continued global-route stage took 1 h 52 min with its fallback
   route, and the first pass of the detailed route 1 h 40 min, so the whole
   run can exceed pass-9's 6 h 54 min.
 * Less hold repair on input stems, by its cause (the early reference pin
