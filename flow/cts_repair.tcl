@@ -46,14 +46,10 @@ repair_timing -setup -setup_margin 90 -repair_tns 100 -skip_buffer_removal -verb
 unset_case_analysis [get_ports scan_enable]
 source [file join [file dirname [info script]] hold_repair.tcl]
 
-# Route the repaired block again, only to measure it
-detailed_placement -max_displacement {50 40}
-global_route -congestion_iterations 30 -verbose
-estimate_parasitics -global_routing
-report_stage 4_cts_routed_after_repair
-
 # Legalize the tree's delay buffers and the repair's cells. The default reach of 27 um left
 # write registers unplaced in the channel of bank 1 once its hold buffers had filled it.
+# The repaired block is not routed again here: that route only measured it (13 minutes on
+# pass-11), and the global-route stage reports the same figures on its own first route.
 detailed_placement -max_displacement {50 40}
 estimate_parasitics -placement
 

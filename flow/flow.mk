@@ -8,6 +8,10 @@ FLOW_HOME        ?= /opt/orfs/flow
 FLOW_DESIGN_JSON ?= $(FLOW_ROOT)/design.json
 FLOW_SDC         ?= $(FLOW_ROOT)/constraints/kv_page_gather.sdc
 override FLOW_CORES := 8
+# The two detailed routes (the route stage and the ECO stage's route) run alone on the machine
+# and take most of a full run: pass-11's first pass took 1 h 20 min at 8 threads, 7.4 of them busy.
+# They get a thread count of their own, fixed like FLOW_CORES so that runs repeat.
+override FLOW_ROUTE_CORES := 14
 FLOW_RESULTS     := $(FLOW_BUILD)/results/asap7/kv_page_gather/base
 FLOW_OPENROAD    := FLOW_DIR=$(FLOW_DIR) FLOW_BUILD=$(FLOW_BUILD) FLOW_RESULTS=$(FLOW_RESULTS) \
   openroad -no_init -threads $(FLOW_CORES) -exit
@@ -87,11 +91,11 @@ define FLOW_ROUTE_RECIPE
 	$(FLOW_ORFS) clean_route
 	$(FLOW_ORFS) DONT_USE_CELLS="$(shell cat $(FLOW_TECH_DIR)/dont_use.txt)" do-5_1_grt
 	QT_QPA_PLATFORM=offscreen $(FLOW_ORFS) OR_ARGS=-gui RUN_SCRIPT=$(FLOW_DIR)/grt_map.tcl RUN_LOG_NAME_STEM=5_grt_map run
-	$(FLOW_ORFS) DONT_USE_CELLS="$(shell cat $(FLOW_TECH_DIR)/dont_use.txt)" do-5_2_route
+	$(FLOW_ORFS) NUM_CORES=$(FLOW_ROUTE_CORES) DONT_USE_CELLS="$(shell cat $(FLOW_TECH_DIR)/dont_use.txt)" do-5_2_route
 	mv $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_drt.odb
 	$(FLOW_ORFS) DONT_USE_CELLS="$(shell cat $(FLOW_TECH_DIR)/dont_use.txt)" RUN_SCRIPT=$(FLOW_DIR)/route_names.tcl RUN_LOG_NAME_STEM=5_2_route_names run
 	@test -f $(FLOW_RESULTS)/5_2_route.odb || { echo "route: route_names.tcl wrote no 5_2_route.odb"; exit 1; }
-	$(if $(filter 1,$(FLOW_ECO)),$(FLOW_ORFS) DONT_USE_CELLS="$(shell cat $(FLOW_TECH_DIR)/dont_use.txt)" RUN_SCRIPT=$(FLOW_DIR)/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco run)
+	$(if $(filter 1,$(FLOW_ECO)),$(FLOW_ORFS) NUM_CORES=$(FLOW_ROUTE_CORES) DONT_USE_CELLS="$(shell cat $(FLOW_TECH_DIR)/dont_use.txt)" RUN_SCRIPT=$(FLOW_DIR)/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco run)
 	$(FLOW_ORFS) DONT_USE_CELLS="$(shell cat $(FLOW_TECH_DIR)/dont_use.txt)" do-5_3_fillcell do-5_route do-5_route.sdc
 endef
 

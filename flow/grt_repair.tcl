@@ -4,6 +4,8 @@
 set report_dir $::env(REPORTS_DIR)
 set flow_dir [file dirname [info script]]
 estimate_parasitics -global_routing
+source $flow_dir/stage_report.tcl
+report_stage 5_grt_routed_before_repair
 
 # Split each clock net that the global route takes over the tree stage's 54 ps slew aim at the slow
 # corner between its driver and a clone of it (clock_clone.tcl), and route the changed nets. The
@@ -63,7 +65,6 @@ source $flow_dir/hold_repair.tcl
 detailed_placement
 grt_route_changed $report_dir/congestion_post_repair.rpt
 estimate_parasitics -global_routing
-source $flow_dir/stage_report.tcl
 report_stage 5_grt_after_hold
 
 # Repair setup once more on the new route, keeping the hold buffers. On grt-8 the hold round

@@ -49,17 +49,28 @@ $(CHECKS_TARGETS): export CHECK_SDC = $(CHECKS_SDC)
 $(CHECKS_TARGETS): export CHECK_RC = $(CHECKS_RC)
 $(CHECKS_TARGETS): export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 
-# Run every check in turn, then fail if any failed
+# Run every check side by side, each on one thread with its output in its own file, then print
+# the outputs in turn and fail if any failed. In turn, the nine took 26 minutes after pass-9.
 own-checks:
 	@mkdir -p $(CHECKS_WORK)
-	@failed=""; \
+	@pids=""; \
+	for name in $(CHECKS_NAMES); do \
+	  rm -f $(CHECKS_WORK)/$$name.out $(CHECKS_WORK)/$$name.status; \
+	  { $(MAKE) --no-print-directory -f $(CHECKS_MK) check-$$name CHECKS_SLOW_LIBS="$(CHECKS_SLOW_LIBS)" \
+	      CHECKS_FAST_LIBS="$(CHECKS_FAST_LIBS)" > $(CHECKS_WORK)/$$name.out 2>&1; \
+	    echo $$? > $(CHECKS_WORK)/$$name.status; } & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid; done; \
+	failed=""; \
 	for name in $(CHECKS_NAMES); do \
 	  echo "== $$name"; \
-	  $(MAKE) --no-print-directory -f $(CHECKS_MK) check-$$name CHECKS_SLOW_LIBS="$(CHECKS_SLOW_LIBS)" \
-	    CHECKS_FAST_LIBS="$(CHECKS_FAST_LIBS)" || failed="$$failed $$name"; \
+	  cat $(CHECKS_WORK)/$$name.out 2>/dev/null || echo "own-checks: no output of $$name"; \
+	  test "$$(cat $(CHECKS_WORK)/$$name.status 2>/dev/null)" = 0 || failed="$$failed $$name"; \
 	done; \
 	echo "== summary"; \
-	for name in $(CHECKS_NAMES); do tail -n 1 $(CHECKS_WORK)/$$name.log 2>/dev/null || echo "CHECK $$name FAIL no log"; done; \
+	for name in $(CHECKS_NAMES); do \
+	  tail -n 1 $(CHECKS_WORK)/$$name.log 2>/dev/null || { echo "CHECK $$name FAIL no log"; failed="$$failed $$name"; }; \
+	done; \
 	if [ -n "$$failed" ]; then echo "own-checks: failed:$$failed"; exit 1; fi
 
 # Show every check failing on its bad input
