@@ -518,13 +518,13 @@ decided.
      - -
      - this table
    * - pass-11
-     - make signoff, clean clone of b26fa94 (the flow of f1e3965: the RC refitted on pass-9's route, the clock driver clones and the ECO round's slew check on its global route) with an empty build folder; started at 09:25, stopped at 11:24 by GRT-0116 on the incremental route after the global-route stage's first clock clone round, and continued at 11:39 from its own tree database with d9de1b6 (a full route where an incremental one leaves overflow), in progress
-     - -
-     - -
-     - -
-     - -
-     - -
-     - -
+     - make signoff, clean clone of b26fa94 (the flow of f1e3965: the RC refitted on pass-9's route, the clock driver clones and the ECO round's slew check on its global route) with an empty build folder; started at 09:25, stopped at 11:24 by GRT-0116 on the incremental route after the global-route stage's first clock clone round, and continued at 11:39 from its own tree database with d9de1b6 (a full route where an incremental one leaves overflow); the continued build ended in the second pass of its detailed route, when the session's runs were stopped
+     - +71.8 tree (placement estimates), +53.2 global route (func, SS)
+     - 0
+     - +4.8 FF, +5.0 SS after the global-route stage
+     - 0
+     - 30,248 after the first pass of the detailed route
+     - 83,835 cells and macros after the global-route stage
      - `pass-11.rst`_
 
    * - place-o1
@@ -536,6 +536,34 @@ decided.
      - -
      - 73,017 cells after placement
      - `pass-11.rst`_
+
+   * - pass-12
+     - make signoff, clean clone of d5bc9b0 (the one-hot slot copy and the full-route fallback of the global-route stage); stopped by hand at 16:15 in global placement, 20 minutes in, to start pass-13 with the detailed routes on 14 threads, since its stage times pointed to about 8.5 hours in all
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `pass-13.rst`_
+   * - drt-t12
+     - pass-11's continued global route (``5_1_grt.odb`` and its guides) routed in detail on 12 threads beside pass-12, stopped at 20% of the first pass: the thread test for pass-13
+     - -
+     - -
+     - -
+     - -
+     - 0 at 20% of the first pass, in 5 min 39 s (9 min 42 s on 8 threads), 21.3 GB (20.6 GB)
+     - -
+     - `pass-13.rst`_
+   * - pass-13
+     - make signoff, clean clone of 3850e36 (the detailed routes on 14 threads, no measure-only route in the tree stage, the own checks side by side) with an empty build folder, started at 16:15, in progress
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `pass-13.rst`_
 
 .. _trial-synthesis.rst: trial-synthesis.rst
 .. _clock-tree.rst: clock-tree.rst
@@ -555,3 +583,4 @@ decided.
 .. _pass-8.rst: pass-8.rst
 .. _pass-9.rst: pass-9.rst
 .. _pass-11.rst: pass-11.rst
+.. _pass-13.rst: pass-13.rst

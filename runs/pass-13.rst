@@ -1,0 +1,81 @@
+The full run with the detailed routes on 14 threads (pass-13)
+=============================================================
+
+pass-13 is ``make signoff`` from a clean clone of commit 3850e36, with a build
+folder that started empty. It began at 16:15. Against pass-11 (b26fa94) it
+has these changes:
+
+* the scheduler ports keep a one-hot copy of their delivery slot for the
+  arbiter (2296830; trial place-o1 in ``pass-11.rst``);
+* every incremental route of the global-route stage falls back to a full
+  route where it ends with overflow (d9de1b6);
+* the two detailed routes, the route stage's and the ECO stage's, run on a
+  fixed 14 threads, and every other step on 8 as before (3850e36);
+* the tree stage no longer routes the repaired block a second time only to
+  measure it; the global-route stage reports the same figures on its first
+  route (``5_grt_routed_before_repair``);
+* the own checks run side by side, and one that leaves no log fails the
+  target.
+
+Why the run was restarted
+-------------------------
+
+pass-12, a clean clone of d5bc9b0, started at 15:55. On pass-11's stage times
+(tree 59 min, global route 1 h 51 min with one fallback route, first pass of
+the detailed route 1 h 20 min) and pass-9's ECO stage (2 h 13 min), the whole
+run would have taken about 8.5 hours. It was stopped at 16:15 in global
+placement.
+
+The detailed router's time scales with threads and its memory does not. On
+pass-11's continued global route (``5_1_grt.odb`` and its guides), run drt-t12
+routed in detail on 12 threads beside pass-12's placement, and was stopped at
+20% of its first pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - 8 threads (pass-11)
+     - 12 threads (drt-t12)
+   * - Pin access
+     - 8 min 52 s
+     - 5 min 6 s
+   * - First pass at 10%
+     - 4 min 11 s, 10.8 GB
+     - 2 min 26 s, 11.4 GB
+   * - First pass at 20%
+     - 9 min 42 s, 20.6 GB
+     - 5 min 39 s, 21.3 GB
+
+pass-11's first pass peaked at 31.3 GB and pass-9's ECO route at about
+36 GB on 8 threads; with 14 threads the run is expected to stay under 40 GB
+of the machine's 47 GB, and nothing else heavy runs beside the routes.
+
+The budgets' reference pin does not drift
+-----------------------------------------
+
+pass-11's global-route stage started its hold repair from -32.0 ps at FF on
+1,288 endpoints, although the tree stage had left -12.1 ps on its own route.
+The written SDC of each stage keeps the reference pin that the tree stage
+chose (``g_bank[1].u_bank.slot[2]``), so a drift of that one pin would move
+every port path's hold. A probe on pass-11's databases measured the pin
+against the mean arrival of every register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database, estimate
+     - Mean SS / FF (ps)
+     - Reference pin from the mean, SS / FF (ps)
+   * - ``4_cts.odb``, placement
+     - 590.7 / 391.0
+     - -0.6 / +0.2
+   * - ``5_1_grt.odb``, global route
+     - 575.2 / 369.6
+     - -0.1 / +2.2
+
+The pin stays within 2.2 ps of the mean, so the drift of hold between the two
+stages comes from elsewhere: the clock clones, the stage's slew repair, or
+the difference between the two routes. The new report at the start of the
+global-route stage (``5_grt_routed_before_repair``) separates the route from
+the clones and repairs in this run.
