@@ -57,8 +57,14 @@ set_case_analysis 0 [get_ports scan_enable]
 repair_timing -setup -setup_margin 50 -repair_tns 100 -verbose
 unset_case_analysis [get_ports scan_enable]
 
-# Repair what hold the tree stage left, with the hold buffers only. The tree stage repaired hold
-# on its own global route, so this round is small.
+# Repair what hold the tree stage left, with the hold buffers only. The nets that the repair
+# changes take placement estimates while every other net keeps the route's, as in the tree
+# stage: inside the incremental route each of pass-11's 1,200 hold iterations routed its nets
+# again. The route of the changed nets below, and the residual round after the setup round,
+# measure and mend what the estimate missed. On pass-11's tree (trial grt-fast) the stage took
+# 55 minutes in place of 1 h 51 min, with 2,723 hold buffers in place of 2,685, and ended at
+# func setup +50.3 ps (+53.2) and hold +5.0 ps at FF (+4.8).
+est::set_parasitics_src placement
 source $flow_dir/hold_repair.tcl
 
 # Legalize the new cells and route what changed
@@ -76,6 +82,15 @@ repair_timing -setup -setup_margin 50 -repair_tns 100 -skip_buffer_removal -verb
 unset_case_analysis [get_ports scan_enable]
 detailed_placement
 grt_route_changed $report_dir/congestion_post_repair_setup.rpt
+estimate_parasitics -global_routing
+report_stage 5_grt_after_setup
+
+# Residual hold round on the route, inside an incremental route. On grt-fast the hold round's
+# route left 1 endpoint at -1.1 ps at FF, and this round took 4 buffers.
+global_route -start_incremental
+source $flow_dir/hold_repair.tcl
+detailed_placement
+grt_route_changed $report_dir/congestion_post_repair_hold.rpt
 estimate_parasitics -global_routing
 clock_clone_over 54.0 $report_dir/5_grt_clock_slew.rpt
 write_guides $::env(RESULTS_DIR)/route.guide

@@ -555,6 +555,15 @@ decided.
      - 0 at 20% of the first pass, in 5 min 39 s (9 min 42 s on 8 threads), 21.3 GB (20.6 GB)
      - -
      - `pass-13.rst`_
+   * - grt-fast
+     - the global-route stage of 3850e36 on a copy of pass-11's tree database, with the hold repair on placement estimates for the nets it changes and a residual hold round on the route; 54 min 32 s against pass-11's 1 h 51 min
+     - +41.1 at the first route, +50.3 at the end of the stage (func, SS)
+     - 0
+     - -12.1 FF at the first route; +5.0 FF, +5.0 SS after 2,723 hold buffers
+     - 0
+     - -
+     - 83,873 cells and macros
+     - `pass-13.rst`_
    * - pass-13
      - make signoff, clean clone of 3850e36 (the detailed routes on 14 threads, no measure-only route in the tree stage, the own checks side by side) with an empty build folder, started at 16:15, in progress
      - -

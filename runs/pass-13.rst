@@ -79,3 +79,50 @@ stages comes from elsewhere: the clock clones, the stage's slew repair, or
 the difference between the two routes. The new report at the start of the
 global-route stage (``5_grt_routed_before_repair``) separates the route from
 the clones and repairs in this run.
+
+Hold repair of the global-route stage on placement estimates (trial grt-fast)
+-----------------------------------------------------------------------------
+
+pass-11's global-route stage took 1 h 51 min, most of it in its hold repair,
+which ran inside the incremental route, so that each of its 1,200 iterations
+routed the changed nets again. Trial grt-fast ran the stage of 3850e36 on a
+copy of pass-11's ``4_cts.odb`` with one change: the hold repair's changed
+nets take placement estimates while every other net keeps the route's, as in
+the tree stage, and a residual hold round on the route follows the setup
+round. It ran beside pass-13's synthesis and placement and a CI run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - pass-11, continued
+     - grt-fast
+   * - Stage time
+     - 1 h 51 min 18 s
+     - 54 min 32 s
+   * - Pin access, first route
+     - 554 s, 802 s
+     - 474 s, 665 s
+   * - Hold at the first route (FF)
+     - not reported
+     - -12.1 ps, TNS -4.0 ns
+   * - Hold repair
+     - 1,288 endpoints from -32.0 ps, 2,685 buffers
+     - 1,288 endpoints, 2,719 buffers, then 4 in the residual round
+   * - After the hold round's route
+     - func setup +35.7 ps, hold +4.8 ps FF
+     - func setup +7.5 ps, hold -1.1 ps FF (1 endpoint)
+   * - End of the stage
+     - func setup +53.2 ps, hold +4.8 ps FF, +5.0 ps SS
+     - func setup +50.3 ps, hold +5.0 ps FF, +5.0 ps SS
+   * - Cells and macros
+     - 83,835
+     - 83,873
+
+Both used the same clone rounds (5 and 3 clones, with the fallback full
+route after the first). The stage's first route gives the tree stage's own
+measurement again (hold -12.1 ps at FF), so the drift to -32.0 ps at the start
+of the hold repair comes after it: from the clock clones, the slew repair
+(257 buffers) or the setup repair (13 buffers). The setup round mends the dip
+that the placement estimates leave after the hold round. The change is in
+``flow/grt_repair.tcl``, in the commit that follows 1aed2c9.
