@@ -565,7 +565,7 @@ decided.
      - 83,873 cells and macros
      - `pass-13.rst`_
    * - pass-13
-     - make signoff, clean clone of 3850e36 (the detailed routes on 14 threads, no measure-only route in the tree stage, the own checks side by side) with an empty build folder, started at 16:15, in progress
+     - make signoff, clean clone of 3850e36 (the detailed routes on 14 threads, no measure-only route in the tree stage, the own checks side by side) with an empty build folder, started at 16:15; advanced at 17:14, in the tree stage, to cfb39dc (the global-route stage's hold repair of grt-fast), whose other changes are run records; in progress
      - -
      - -
      - -

@@ -2,8 +2,11 @@ The full run with the detailed routes on 14 threads (pass-13)
 =============================================================
 
 pass-13 is ``make signoff`` from a clean clone of commit 3850e36, with a build
-folder that started empty. It began at 16:15. Against pass-11 (b26fa94) it
-has these changes:
+folder that started empty. It began at 16:15. At 17:14, during the tree stage,
+the clone was advanced to cfb39dc, whose changes against 3850e36 are the
+global-route stage's script, which is read when that stage starts, and run
+records. Every stage of pass-13 therefore runs from the files of cfb39dc.
+Against pass-11 (b26fa94) it has these changes:
 
 * the scheduler ports keep a one-hot copy of their delivery slot for the
   arbiter (2296830; trial place-o1 in ``pass-11.rst``);
@@ -15,7 +18,10 @@ has these changes:
   measure it; the global-route stage reports the same figures on its first
   route (``5_grt_routed_before_repair``);
 * the own checks run side by side, and one that leaves no log fails the
-  target.
+  target;
+* the global-route stage repairs hold on placement estimates for the nets
+  that it changes, then once more on the route (cfb39dc; trial grt-fast
+  below).
 
 Why the run was restarted
 -------------------------
