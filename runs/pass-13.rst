@@ -132,3 +132,35 @@ of the hold repair comes after it: from the clock clones, the slew repair
 (257 buffers) or the setup repair (13 buffers). The setup round mends the dip
 that the placement estimates leave after the hold round. The change is in
 ``flow/grt_repair.tcl``, in the commit that follows 1aed2c9.
+
+Placement and tree
+------------------
+
+Synthesis, floorplan and placement repeat place-o1 (``pass-11.rst``), the
+same RTL through the same scripts: 73,017 cells after placement, and the
+placement stage at +119.6 ps (func, SS), 0.4 ps short of its +120 ps margin,
+on the allocation path.
+
+The tree stage ended at 18:08, after 1 h 14 min 49 s, 15 minutes longer than
+pass-11's, although the measure-only route is gone, because its hold repair
+was larger::
+
+   4_cts_routed_before_repair: func setup WNS -188.4 ps ... hold WNS -83.0 ps at the fast corner, -103.9 ps at the slow, TNS -43015.6 ps
+   [INFO RSZ-0046] Found 2852 endpoints with hold violations.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0046] Found 68 endpoints with hold violations.
+   4_cts: func setup WNS 68.6 ps, TNS 0.0 ps at the slow corner; hold WNS -15.0 ps at the fast corner, -5.5 ps at the slow, TNS -1269.3 ps
+   4_cts: 82559 cells and macros, 22413.9 um2, 54.3% of the core
+
+pass-11's tree stage started its hold repair from -42.1 ps at FF on 3,171
+endpoints and added 5,656 cells; pass-13's started from -83.0 ps at FF
+(-103.9 ps at SS, on ``u_sched.g_port[4].u_port.ack_slot[1]``, whose clock
+arrives about 20 ps after its neighbours') on 2,852 endpoints and added 7,277
+cells. The resizer's own count (``Inserted 179 hold buffers``) does not match
+the cell count, which is taken here from the stage's two reports.
+
+The tree stage misses its +80 ps margin at +68.6 ps (pass-11: +71.8 ps). The
+endpoints under +80 ps are the scheduler ports' tail registers
+(``u_sched.g_port[*].u_port.tail_q``), the fetch ring's tail and a tracker
+busy register: the allocation path from the tracker's busy register, as in
+pass-11.
