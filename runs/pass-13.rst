@@ -164,3 +164,32 @@ endpoints under +80 ps are the scheduler ports' tail registers
 (``u_sched.g_port[*].u_port.tail_q``), the fetch ring's tail and a tracker
 busy register: the allocation path from the tracker's busy register, as in
 pass-11.
+
+Global route
+------------
+
+The global-route stage ended at 19:12, after 1 h 3 min 55 s (pass-11's
+continued stage: 1 h 51 min), with overflow 0 (35.0% of the capacity used)::
+
+   Took 423 seconds: pin_access
+   Took 1113 seconds: global_route ... -congestion_iterations 30
+   5_grt_routed_before_repair: func setup WNS 28.5 ps, TNS 0.0 ps at the slow corner; hold WNS -15.7 ps at the fast corner, -17.1 ps at the slow, TNS -366.4 ps
+   [INFO RSZ-0046] Found 813 endpoints with hold violations.
+   5_grt_after_hold: func setup WNS 64.6 ps, TNS 0.0 ps at the slow corner; hold WNS 3.0 ps at the fast corner, -1.7 ps at the slow, TNS 0.0 ps
+   [INFO RSZ-0046] Found 15 endpoints with hold violations.
+   5_grt: func setup WNS 64.6 ps, TNS 0.0 ps at the slow corner; hold WNS 4.7 ps at the fast corner, 5.1 ps at the slow, TNS 0.0 ps
+   5_grt: 83789 cells and macros, 22550.5 um2, 54.7% of the core
+
+The first route took 18.5 minutes, against 11 on grt-fast, with the tree
+stage's 7,277 added cells. The stage repaired hold from 813 endpoints and
+added 1,230 cells in all, with the slew and setup repairs; func setup
+ends at +64.6 ps, over the +40 ps margin. With ``scan_enable`` free, as the
+flow times, one shift path is left at -4.2 ps at FF
+(``u_fetch.g_write[0].write_data_q[12]`` SE), for the ECO stage.
+
+Three clone rounds split nine clock nets. The third split the trunk net
+``core_clk_trunk_centre_net`` and so put a second BUFx24 input on
+``core_clk_trunk_stem2_net``, whose two load pins then read 65.5 and 61.2 ps
+at SS on the global-route estimate, over the 54 ps aim and the 60 ps
+clock-path limit; the stage has no fourth round, and nothing later in the
+flow repairs clock pins. Sign-off reads clock slew at TT.
