@@ -10,7 +10,9 @@ The picture is the final layout of run pass-8, drawn by `make picture` (`flow/re
 
 Release 1.0 is commit 6d6a4c1. Run pass-8 built it from a clean clone of that commit with an empty build folder: `make signoff` end to end, then `signoff run --release` and `make views` in the same build (`runs/release-1.0.rst`, `runs/pass-8.rst`). The sign-off command gives **SIGNOFF PASS** in both its `--record` and its `--release` run. The block is nevertheless not signed off, because four of the project's own checks fail: the stage margin after the tree (+55.7 ps against +80), RC correlation (174 of the 500 worst endpoints beyond 30 ps, wire capacitance within 1.63%), the clock-path slew at seven tree buffer and gate pins (worst 85.0 ps against 60 ps), and the RC fit, which was made on an earlier route. The Liberty models' check also fails at SS on one figure, by 2.26 ps against a 2 ps tolerance. Each stands in `signoff/pending` with its figure and cause. The own checks pass the four-state simulation, the SLVT share, utilization, the release loop and the scan shift of all 16 chains. pass-8 repeats pass-7's databases, so the figures below are those of both runs.
 
-Since the release, run pass-9 built commit 34ed18c, which raises a short SRAM clock lead on the channel side instead of moving the bank's repeater up a level and uses the RC refitted on pass-8's route, with `make signoff` from a clean clone and an empty build folder (`runs/pass-9.rst`). The sign-off command fails it: **SIGNOFF FAIL** on data slew, 9 pins over 0.32 ns at SS (worst 0.469 ns), on write data nets that the ECO stage's route of the whole block, with 4,175 hold buffers, took about 2.5 times as long as the detailed route had. Release 1.0 (pass-8) therefore stays the last run that sign-off passes, and the table below keeps its figures. After pass-9 started, the global-route stage gained clock driver clones for clock nets over the slew aim (`flow/clock_clone.tcl`); a trial of that stage on pass-9's tree (clone-p9, `runs/clock-slew.rst`) left no clock pin over 54 ps on the global-route estimate, but no full run has them yet. Run pass-11, `make signoff` from a clean clone of b26fa94 (the flow of f1e3965: the RC refitted on pass-9's route, the clock driver clones, and the ECO round's slew check on its own global route), stopped in its global-route stage on GRT-0116, after the first clock clone round, where the incremental route left overflow that the full route of the same tree had not had (`runs/pass-11.rst`). The stage now routes the whole block again where an incremental route leaves overflow (commit d9de1b6), and the same build, continued from its tree database with that commit, passed the global-route stage (func setup +53.2 ps, hold +4.8 ps at FF after 2,685 hold buffers, overflow 0) and went on to the detailed route; being continued, it cannot sign the block off. Its placement (+116.6 ps) and tree (+71.8 ps) stages miss their margins. Since pass-11's start, the RTL has changed in one place: each scheduler port keeps a one-hot copy of its delivery slot for the arbiter (commit 2296830), which raised the grant loop at placement by 4.8 ps in trial place-o1 (`runs/pass-11.rst`); no run beyond placement has it. The outline is fixed: a 293.76 x 146.88 um die (43,147 um2) at 46.3% starting utilization (`flow/outline.mk`). The runs table in `runs/README.rst` has every run.
+Since the release, run pass-9 built commit 34ed18c with `make signoff` from a clean clone and an empty build folder (`runs/pass-9.rst`). The sign-off command fails it: **SIGNOFF FAIL** on data slew, 9 pins over 0.32 ns at SS (worst 0.469 ns), on write data nets that the ECO stage's route of the whole block, with 4,175 hold buffers, took about 2.5 times as long as the detailed route had. Release 1.0 (pass-8) therefore stays the last run that sign-off passes, and the table below keeps its figures. The ECO stage now checks the slew of the nets it changes on its own global route, and the global-route stage clones clock drivers whose nets are over the slew aim. Run pass-11 (`runs/pass-11.rst`) stopped in its global-route stage on an incremental route's overflow, which the stage now answers with a full route (commit d9de1b6); continued from its tree database, it passed the global-route stage and was stopped in its detailed route.
+
+A full run had grown to about 8.5 hours on this machine. Run pass-13 (`runs/pass-13.rst`), `make signoff` from a clean clone of 3850e36, advanced in its tree stage to cfb39dc before the global-route stage read the changed script, has the detailed routes on 14 threads, no measure-only route in the tree stage, the global-route stage's hold repair on placement estimates for the nets it changes (1 h 4 min for the stage against pass-11's 1 h 51 min) and the own checks side by side. It also has the one-hot slot copy in the scheduler (commit 2296830). Its placement stage gives +119.6 ps (0.4 ps short of +120), its tree stage +68.6 ps (short of +80, on the allocation path from the tracker's busy register to the scheduler ports' tails) and its global-route stage +64.6 ps with hold +4.7 ps at FF and overflow 0; the first pass of its detailed route took 34 minutes against 1 h 20 min on 8 threads in pass-11. No sign-off figure of pass-13 exists when this is written. The outline is fixed: a 293.76 x 146.88 um die (43,147 um2) at 46.3% starting utilization (`flow/outline.mk`). The runs table in `runs/README.rst` has every run.
 
 | Target (specification) | Measured in pass-8 | From |
 |---|---|---|
