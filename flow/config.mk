@@ -88,6 +88,9 @@ export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/grt_post.tcl
 # change that a new route brings. On pass-6 the first detailed route moved hold at FF from
 # +5.0 ps at the global route to -6.0 ps.
 export ECO_HOLD_MARGIN = 12
+# A round that changes at most this many signal nets would route only those nets again
+# (route_eco.tcl); 0 keeps the route of the whole block, since that mode has not been run yet.
+export ECO_INCREMENTAL_NETS = 0
 
 # Final stage
 # final_def_stubs.tcl rewrites the short route ends of 6_final.def that the GDS stream would lose.

@@ -6,7 +6,8 @@
 # with every other cell locked, route the changed nets again globally, then in detail, and
 # report on a new extraction. Before the detailed route, the changed nets' slew is checked on
 # the new global route and repaired there. Every net, the clock nets too, is routed again in
-# detail from its guide. The database is written before the new extraction, because
+# detail from its guide, unless the round is small enough for the incremental mode below, which
+# routes only the changed nets and is off until it has been run. The database is written before the new extraction, because
 # extract_parasitics takes the router's patches off the wires.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
@@ -55,13 +56,23 @@ set changed_insts [eco_cells_changed_since $before_cells]
 puts "route_eco: [llength $changed_insts] new or resized cells"
 eco_legalize $changed_insts
 
-# Take the wires off every net but the supplies, keeping the guides, and route the block again
-# in detail. An incremental round that kept the other nets' wires took as long, since the
-# router's first three passes visit the whole block whatever the round's size (23 to 27 minutes
-# each at 8 threads), and both such rounds on drt-6 stopped in the third pass on a pin without
-# an access point (DRT-1231). The clock nets lose their wires as well: on pass-6 they kept them
-# without guides, and the route stalled at 1,177 violations for four passes.
-if {[llength $changed_insts]} {
+# A round that changes at most ECO_INCREMENTAL_NETS signal nets routes only those nets again,
+# and every other net keeps its wires (the incremental mode). A larger round takes the wires
+# off every net but the supplies, keeping the guides, and routes the block again in detail
+# (the full mode): each new net is routed against wires that the router's first three passes
+# may not move, so a round of 6,165 nets on drt-6 ended its first pass at 36,566 violations. The
+# clock nets lose their wires as well in the full mode: on pass-6 they kept them without
+# guides, and the route stalled at 1,177 violations for four passes.
+# The incremental mode has not been run yet, so config.mk leaves ECO_INCREMENTAL_NETS at 0 and
+# every round that changes a cell routes the whole block again.
+set incremental_limit 0
+if {[env_var_exists_and_non_empty ECO_INCREMENTAL_NETS]} {
+  set incremental_limit $::env(ECO_INCREMENTAL_NETS)
+}
+set incremental [expr {[llength $changed_insts] > 0 && \
+  [llength [eco_signal_nets_of $changed_insts]] <= $incremental_limit}]
+puts "route_eco: [llength [eco_signal_nets_of $changed_insts]] changed signal nets, [expr {$incremental ? {incremental} : {full}}] route"
+if {[llength $changed_insts] && !$incremental} {
   set destroyed 0
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
@@ -121,13 +132,66 @@ if {[llength $changed_insts]} {
     $reports/5_2_route_eco_grt_slew.rpt
 }
 
+# In the incremental mode, take the wires off the round's changed signal nets, the slew rounds'
+# included, then keep the guides of the nets that keep their wires aside: the router lays
+# tracks on every guide it reads, over the wires already there, which ran drt-6's first round
+# to 1.66 million violations. A net whose pin the router finds without an access point
+# (DRT-1231, which stopped both incremental rounds on drt-6 in their third pass) loses its wires
+# and gets its guides back before the route is run again.
+set ::kept_guides [dict create]
+proc eco_restore_guides {net_name} {
+  set net [[ord::get_db_block] findNet $net_name]
+  if {![dict exists $::kept_guides $net_name]} {
+    return 0
+  }
+  foreach guide [dict get $::kept_guides $net_name] {
+    lassign $guide layer via_layer x0 y0 x1 y1 congested to_term jumper
+    set created [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+    $created setIsConnectedToTerm $to_term
+    $created setIsJumper $jumper
+  }
+  dict unset ::kept_guides $net_name
+  return 1
+}
+if {$incremental} {
+  set changed_nets [eco_signal_nets_of [eco_cells_changed_since $before_cells]]
+  set destroyed 0
+  foreach net_name $changed_nets {
+    set net [$block findNet $net_name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  set kept 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    if {[$net getWire] eq "NULL"} continue
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+    }
+    dict set ::kept_guides [$net getName] $guides
+    $net clearGuides
+    incr kept
+  }
+  puts "route_eco: wires taken off $destroyed of [llength $changed_nets] changed nets, $kept nets keep their wires"
+}
+
 # Route in detail with the flow's own settings, unless nothing changed
 if {[llength $changed_insts]} {
   set unrouted 0
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
     if {[$net getWire] ne "NULL"} {
+      if {$incremental} continue
       error "route_eco: net [$net getName] still has its wire before the detailed route"
+    }
+    if {$incremental && [llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      error "route_eco: net [$net getName] has neither wires nor guides before the detailed route"
     }
     incr unrouted
   }
@@ -158,6 +222,7 @@ if {[llength $changed_insts]} {
       set wire [[$iterm getNet] getWire]
       if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
+        eco_restore_guides [[$iterm getNet] getName]
         incr cleared
       }
     }
