@@ -7,8 +7,8 @@
 # report on a new extraction. Before the detailed route, the changed nets' slew is checked on
 # the new global route and repaired there. Every net, the clock nets too, is routed again in
 # detail from its guide, unless the round is small enough for the incremental mode below, which
-# routes only the changed nets and is off until it has been run. The database is written before the new extraction, because
-# extract_parasitics takes the router's patches off the wires.
+# routes only the changed nets and is off until it has been run. The database is written before
+# the new extraction, because extract_parasitics takes the router's patches off the wires.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
 set flow_dir $::env(FLOW_DIR)
