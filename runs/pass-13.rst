@@ -193,3 +193,31 @@ Three clone rounds split nine clock nets. The third split the trunk net
 at SS on the global-route estimate, over the 54 ps aim and the 60 ps
 clock-path limit; the stage has no fourth round, and nothing later in the
 flow repairs clock pins. Sign-off reads clock slew at TT.
+
+Detailed route
+--------------
+
+The detailed route started at 19:13 on 14 threads. Its pin access took
+7 minutes; a 16 GB swap file on the build disk was added at 20:10, outside the
+repository, when the router held 37 GB of the machine's 47 GB, as a guard
+against the kernel's memory killer; none of it had been used by 21:45. The
+passes so far::
+
+   first pass:   34 min 2 s,  32,272 violations, peak 32.8 GB (pass-11 on 8 threads: 1 h 20 min, 30,248)
+   second pass:  1 h 1 min,   7,170 violations, peak 37.0 GB
+   third pass:   49 min 16 s, 6,101 violations
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    152      0    126      0     15      0      7      0
+   EOL                  0    353      0    101      0    186      0     21      0      5      0      0
+   Metal Spacing       17     79      0   1443      0    107      0     21      0      4      0     20
+   Recheck             10    125      0     97      0     18      0      1      0      0      0      0
+   Short                0    204      7     61      2     85      2     16      0      7      1      8
+   eolKeepOut           0   1554      0    354      0    780      0     84      0     27      0      0
+
+The first pass gained what the thread test promised, but the later passes
+converge slowly: pass-9's whole route (7 passes, on 8 threads) took under two
+hours, and pass-13 has 6,101 violations after 2 h 25 min. Where the
+violations lie was not read (the router writes its report at the end), and
+whether the thread count, the tree stage's 7,277 added cells or the placement
+of the one-hot RTL slows the repair passes is not known.
