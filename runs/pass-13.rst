@@ -215,9 +215,20 @@ passes so far::
    Short                0    204      7     61      2     85      2     16      0      7      1      8
    eolKeepOut           0   1554      0    354      0    780      0     84      0     27      0      0
 
-The first pass gained what the thread test promised, but the later passes
-converge slowly: pass-9's whole route (7 passes, on 8 threads) took under two
-hours, and pass-13 has 6,101 violations after 2 h 25 min. Where the
-violations lie was not read (the router writes its report at the end), and
-whether the thread count, the tree stage's 7,277 added cells or the placement
-of the one-hot RTL slows the repair passes is not known.
+   fourth pass:  26 min 49 s, 186 violations
+   fifth pass:   3 min 54 s,  12 violations
+   later passes: 1, then 0 after the eighth
+
+The route ended at 22:22 with 0 violations, after 3 h 8 min 33 s in all
+(pass-9, on 8 threads: 7 passes, about 1 h 53 min without the net-name stage).
+The first pass gained what the thread test promised, but the second and third
+passes took 1 h 51 min together. Where their violations lay was not read (the
+router writes its report at the end), and whether the thread count, the tree
+stage's 7,277 added cells or the placement of the one-hot RTL slowed them is
+not known. The net-name stage's extraction of the route::
+
+   5_2_route_drt: func setup WNS 63.6 ps, TNS 0.0 ps at the slow corner; hold WNS -8.0 ps at the fast corner, -15.5 ps at the slow, TNS -46.4 ps
+   5_2_route_drt: 83789 cells and macros, 22550.5 um2, 54.7% of the core
+
+against the global-route stage's func setup +64.6 ps and hold +4.7 ps at FF,
++5.1 ps at SS.
