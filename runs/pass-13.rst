@@ -232,3 +232,56 @@ not known. The net-name stage's extraction of the route::
 
 against the global-route stage's func setup +64.6 ps and hold +4.7 ps at FF,
 +5.1 ps at SS.
+
+Hold from the global route to the detailed route
+------------------------------------------------
+
+A probe timed hold at FF for every endpoint under +30 ps, once on
+``5_1_grt.odb`` with the global-route estimate and once on the net-name
+stage's ``5_2_route.odb`` with its extraction ``5_2_route_drt.spef``, both
+with the SDC read again (func mode, the reference pin at the mean arrival),
+and compared them endpoint by endpoint:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Endpoints under +30 ps after the route
+     - 11,801 (11,466 of them also under +30 ps at the global route)
+   * - Drop from the estimate to the extraction, median / 90% / 99% / 99.9%
+     - 0.5 / 2.1 / 4.9 / 9.1 ps
+   * - Largest drop
+     - 22.6 ps, on ``g_bank[3].u_bank.data[171]`` SI (+15.6 to -7.0 ps)
+   * - After the route, under 0 / 3 / 5 / 12 ps
+     - 7 / 26 / 109 / 2,583
+
+The largest drops are on scan-in pins fed straight from the previous
+register of the chain, whose short nets the estimate gives almost no wire.
+The ECO stage's 12 ps margin, which allows for its own route of the whole
+block, thus takes about 2,600 endpoints where a margin of 5 ps would take
+about 110. With each endpoint's drop as measured, a repair of the
+global-route stage to a margin M would leave, after the route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - M (ps)
+     - Under 0 ps
+     - Under 5 ps
+     - Under 12 ps
+   * - 10
+     - 6
+     - 21
+     - 2,485
+   * - 15
+     - 3
+     - 7
+     - 211
+   * - 20
+     - 1
+     - 3
+     - 13
+
+These are estimates from pass-13's route, which a repair to a larger margin
+would change; no route has been run with them.
