@@ -565,10 +565,19 @@ decided.
      - 83,873 cells and macros
      - `pass-13.rst`_
    * - pass-13
-     - make signoff, clean clone of 3850e36 (the detailed routes on 14 threads, no measure-only route in the tree stage, the own checks side by side) with an empty build folder, started at 16:15; advanced at 17:14, in the tree stage, to cfb39dc (the global-route stage's hold repair of grt-fast), whose other changes are run records; in progress
-     - -
-     - -
-     - -
+     - make signoff, clean clone of 3850e36 (the detailed routes on 14 threads, no measure-only route in the tree stage, the own checks side by side) with an empty build folder, started at 16:15; advanced at 17:14, in the tree stage, to cfb39dc (the global-route stage's hold repair of grt-fast), whose other changes are run records; detailed route done at 22:22, then in its ECO stage's repair when the session's runs were stopped
+     - +119.6 placement, +68.6 tree, +64.6 global route, +63.6 detailed route (func, SS)
+     - 0
+     - +4.7 FF, +5.1 SS after the global-route stage; -8.0 FF, -15.5 SS on the detailed route's extraction (flow view, TNS -46.4 ps)
+     - 0
+     - 0 after 8 passes (3 h 9 min on 14 threads)
+     - 83,789 cells and macros, 22,550.5 um2, 54.7% of the core after the global-route stage
+     - `pass-13.rst`_
+   * - grt-m20
+     - the global-route stage of pass-13's tree database with its hold repair to a 20 ps margin in place of 5, beside pass-13's detailed route and ECO stage on 2 threads; stopped by hand during its hold repair
+     - +28.5 at the first route
+     - 0
+     - 9,260 endpoints under the 20 ps margin at the start of the repair (813 under 5 ps in pass-13); about 9,400 buffers after 8,080 iterations, not finished
      - -
      - -
      - -
