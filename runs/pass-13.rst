@@ -285,3 +285,23 @@ global-route stage to a margin M would leave, after the route:
 
 These are estimates from pass-13's route, which a repair to a larger margin
 would change; no route has been run with them.
+
+Hold repair to a 20 ps margin at the global-route stage (trial grt-m20)
+-----------------------------------------------------------------------
+
+Trial grt-m20 ran the global-route stage on a copy of pass-13's
+``4_cts.odb`` with the hold repair's margin at 20 ps in place of 5, on 2
+threads beside pass-13's detailed route. Its first route repeated pass-13's
+(hold -15.7 ps at FF), and then::
+
+   hold_repair: margin 20 ps
+   [INFO RSZ-0046] Found 9260 endpoints with hold violations.
+        8130 |       0 |    9484 |            0 |    +3.0% | -15.554 | -36.582 | g_port[3].u_port.egress_data[17]$_DFF_P_/SI
+
+It was stopped by hand at 22:48, 8,130 iterations and about 9,500 buffers
+into the repair (3.0% more cell area), where pass-13's repair to 5 ps had
+started from 813 endpoints and added 1,230 cells in the whole stage. A margin
+that covers the detailed route's drop at the global-route stage therefore
+costs some 9,000 more cells; the drop table above says that a repair after the
+route, at a small margin and with only the changed nets routed again, needs
+about a hundred.
