@@ -166,21 +166,38 @@ proc eco_repair_hold {hold_cell margin_ps setup_room_ps} {
     }
     set fixed 0
     foreach pin_name $names {
-      set pin [get_pins $pin_name]
       if {$pin_name in $skipped} continue
-      if {[get_property $pin direction] ne "input"} continue
-      set setup [get_property $pin slack_max]
+      set pin [get_pins -quiet $pin_name]
+      if {$pin ne ""} {
+        # A cell input: the buffer goes in front of the pin
+        if {[get_property $pin direction] ne "input"} continue
+        set iterm [eco_iterm $pin_name]
+        if {$iterm eq "NULL"} continue
+        set load $pin
+        set net_name [[$iterm getNet] getName]
+        lassign [$iterm getAvgXY] found x y
+      } else {
+        # An output port (pass-13's round stopped on score_out[466], which get_pins does not
+        # find): the buffer goes between the port's net and the port, at the port
+        set port [get_ports -quiet $pin_name]
+        set bterm [$block findBTerm $pin_name]
+        if {$port eq "" || [get_property $port direction] ne "output" || $bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+          lappend skipped $pin_name
+          puts "eco: hold at $pin_name left, neither a cell input nor an output port"
+          continue
+        }
+        set load $port
+        set net_name [[$bterm getNet] getName]
+        lassign [$bterm getFirstPinLocation] found x y
+      }
+      set setup [get_property $load slack_max]
       if {$setup ne "INF" && $setup < $setup_room_ps} {
         lappend skipped $pin_name
         puts [format "eco: hold at %s left, setup slack %.1f ps" $pin_name $setup]
         continue
       }
-      set iterm [eco_iterm $pin_name]
-      if {$iterm eq "NULL"} continue
-      set net [$iterm getNet]
-      lassign [$iterm getAvgXY] found x y
       set dbu [$block getDbUnitsPerMicron]
-      insert_buffer -buffer_cell $hold_cell -net [$net getName] -load_pins [list $pin] \
+      insert_buffer -buffer_cell $hold_cell -net $net_name -load_pins [list $load] \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name eco_hold -net_name eco_hold_net
       incr fixed
     }
