@@ -305,3 +305,22 @@ that covers the detailed route's drop at the global-route stage therefore
 costs some 9,000 more cells; the drop table above says that a repair after the
 route, at a small margin and with only the changed nets routed again, needs
 about a hundred.
+
+ECO stage
+---------
+
+The ECO stage started at about 22:28 on the route above. Its slew repair
+mended 16 pins on 5 nets (5 buffers, 5 stronger drivers). Its hold round, to
+the 12 ps margin at either corner, then stopped the stage at about 22:58::
+
+   [WARNING STA-0363] pin 'score_out[466]' not found.
+   [ERROR STA-2200] get_property object is null.
+   Error: route_eco.tcl, 50 STA-2200
+
+The round takes its endpoints from the timer and looked each one up as a cell
+pin; ``score_out[466]`` is an output port, the first port under the margin in
+any run so far. The round now buffers an output port's hold between the
+port's net and the port (commit after 618d8ea); tried on this database on
+placement estimates for that port only (hold +28.7 to +38.5 ps), not in the
+stage. So pass-13 ends in its ECO stage: ``make signoff`` stopped there, and
+no sign-off, final-stage or own-check figure exists for it.

@@ -12,7 +12,7 @@ Release 1.0 is commit 6d6a4c1. Run pass-8 built it from a clean clone of that co
 
 Since the release, run pass-9 built commit 34ed18c with `make signoff` from a clean clone and an empty build folder (`runs/pass-9.rst`). The sign-off command fails it: **SIGNOFF FAIL** on data slew, 9 pins over 0.32 ns at SS (worst 0.469 ns), on write data nets that the ECO stage's route of the whole block, with 4,175 hold buffers, took about 2.5 times as long as the detailed route had. Release 1.0 (pass-8) therefore stays the last run that sign-off passes, and the table below keeps its figures. The ECO stage now checks the slew of the nets it changes on its own global route, and the global-route stage clones clock drivers whose nets are over the slew aim. Run pass-11 (`runs/pass-11.rst`) stopped in its global-route stage on an incremental route's overflow, which the stage now answers with a full route (commit d9de1b6); continued from its tree database, it passed the global-route stage and was stopped in its detailed route.
 
-A full run had grown to about 8.5 hours on this machine. Run pass-13 (`runs/pass-13.rst`), `make signoff` from a clean clone of 3850e36, advanced in its tree stage to cfb39dc before the global-route stage read the changed script, has the detailed routes on 14 threads, no measure-only route in the tree stage, the global-route stage's hold repair on placement estimates for the nets it changes (1 h 4 min for the stage against pass-11's 1 h 51 min) and the own checks side by side. It also has the one-hot slot copy in the scheduler (commit 2296830). Its placement stage gives +119.6 ps (0.4 ps short of +120), its tree stage +68.6 ps (short of +80, on the allocation path from the tracker's busy register to the scheduler ports' tails) and its global-route stage +64.6 ps with hold +4.7 ps at FF and overflow 0; its detailed route on 14 threads reached 0 violations after 8 passes in 3 h 9 min (first pass 34 minutes against pass-11's 1 h 20 min on 8 threads), with func setup +63.6 ps and hold -8.0 ps at FF on the extraction. Its ECO stage, which repairs hold to 12 ps (about 2,600 endpoints on that route, against about 110 under 5 ps) and then routes the whole block again, was still in its repair when the working session ended, so pass-13 has no sign-off figure. The outline is fixed: a 293.76 x 146.88 um die (43,147 um2) at 46.3% starting utilization (`flow/outline.mk`). The runs table in `runs/README.rst` has every run.
+A full run had grown to about 8.5 hours on this machine. Run pass-13 (`runs/pass-13.rst`), `make signoff` from a clean clone of 3850e36, advanced in its tree stage to cfb39dc before the global-route stage read the changed script, has the detailed routes on 14 threads, no measure-only route in the tree stage, the global-route stage's hold repair on placement estimates for the nets it changes (1 h 4 min for the stage against pass-11's 1 h 51 min) and the own checks side by side. It also has the one-hot slot copy in the scheduler (commit 2296830). Its placement stage gives +119.6 ps (0.4 ps short of +120), its tree stage +68.6 ps (short of +80, on the allocation path from the tracker's busy register to the scheduler ports' tails) and its global-route stage +64.6 ps with hold +4.7 ps at FF and overflow 0; its detailed route on 14 threads reached 0 violations after 8 passes in 3 h 9 min (first pass 34 minutes against pass-11's 1 h 20 min on 8 threads), with func setup +63.6 ps and hold -8.0 ps at FF on the extraction. Its ECO stage, which repairs hold to 12 ps (about 2,600 endpoints on that route, against about 110 under 5 ps) and then routes the whole block again, stopped in its hold round on an output port endpoint (`score_out[466]`, looked up as a cell pin; the round now buffers ports), so pass-13 has no sign-off figure. The outline is fixed: a 293.76 x 146.88 um die (43,147 um2) at 46.3% starting utilization (`flow/outline.mk`). The runs table in `runs/README.rst` has every run.
 
 | Target (specification) | Measured in pass-8 | From |
 |---|---|---|
