@@ -565,7 +565,7 @@ decided.
      - 83,873 cells and macros
      - `pass-13.rst`_
    * - pass-13
-     - make signoff, clean clone of 3850e36 (the detailed routes on 14 threads, no measure-only route in the tree stage, the own checks side by side) with an empty build folder, started at 16:15; advanced at 17:14, in the tree stage, to cfb39dc (the global-route stage's hold repair of grt-fast), whose other changes are run records; detailed route done at 22:22; stopped at about 22:58 in its ECO stage's hold round on STA-2200 at an output port endpoint (score_out[466]), which the round looked up as a cell pin
+     - make signoff, clean clone of 3850e36 (the detailed routes on 14 threads, no measure-only route in the tree stage, the own checks side by side) with an empty build folder, started at 16:15; advanced at 17:14, in the tree stage, to cfb39dc (the global-route stage's hold repair of grt-fast), whose other changes are run records; detailed route done at 22:22; stopped at 22:32 in its ECO stage's hold round on STA-2200 at an output port endpoint (score_out[466]), which the round looked up as a cell pin
      - +119.6 placement, +68.6 tree, +64.6 global route, +63.6 detailed route (func, SS)
      - 0
      - +4.7 FF, +5.1 SS after the global-route stage; -8.0 FF, -15.5 SS on the detailed route's extraction (flow view, TNS -46.4 ps)

@@ -311,7 +311,8 @@ ECO stage
 
 The ECO stage started at about 22:28 on the route above. Its slew repair
 mended 16 pins on 5 nets (5 buffers, 5 stronger drivers). Its hold round, to
-the 12 ps margin at either corner, then stopped the stage at about 22:58::
+the 12 ps margin at either corner, then stopped the stage at 22:32, and
+``make signoff`` with it (exit status 2)::
 
    [WARNING STA-0363] pin 'score_out[466]' not found.
    [ERROR STA-2200] get_property object is null.
