@@ -518,7 +518,7 @@ decided.
      - -
      - this table
    * - pass-11
-     - make signoff, clean clone of b26fa94 (the flow of f1e3965: the RC refitted on pass-9's route, the clock driver clones and the ECO round's slew check on its global route) with an empty build folder; started at 09:25, stopped at 11:24 by GRT-0116 on the incremental route after the global-route stage's first clock clone round, and continued at 11:39 from its own tree database with d9de1b6 (a full route where an incremental one leaves overflow); the continued build ended in the second pass of its detailed route, when the session's runs were stopped
+     - make signoff, clean clone of b26fa94 (the flow of f1e3965: the RC refitted on pass-9's route, the clock driver clones and the ECO round's slew check on its global route) with an empty build folder; started at 09:25, stopped at 11:24 by GRT-0116 on the incremental route after the global-route stage's first clock clone round, and continued at 11:39 from its own tree database with d9de1b6 (a full route where an incremental one leaves overflow); the continued build ended in the second pass of its detailed route, when the machine's runs were stopped
      - +71.8 tree (placement estimates), +53.2 global route (func, SS)
      - 0
      - +4.8 FF, +5.0 SS after the global-route stage

@@ -46,7 +46,7 @@ ended at about 15:10 with 30,248 violations, and its second pass had begun
 when this record was last written, at 15:30; the route, the ECO stage, the
 final stage, sign-off and the own checks of pass-11 had not run by then, so
 this record has no figures for them. The run was stopped with the other runs
-of that working session; the route's log ends at 10% of its second pass, 10 min
+on the machine that day; the route's log ends at 10% of its second pass, 10 min
 22 s in, at 31.6 GB.
 
 Stages
