@@ -194,11 +194,11 @@ table. A row whose run has not been made says so.
      - high
      - Most hold repair moves to the tree stage, on a global route of the
        built tree, followed by a full global route with a small round of its
-       own. The ECO stage after the detailed route routes only the changed
-       cells' nets when it changes up to 400 cells, and the whole block from
-       the guides above that. It repairs on the extraction itself, since the
-       resizer's own commands estimate every net again from placement, and
-       takes the guides off every net that keeps its wires (rows 28 and 29).
+       own. The ECO stage after the detailed route routes the whole block
+       again from the guides after every round that changes a cell, and its
+       incremental mode is off. It repairs on the extraction itself, since
+       the resizer's own commands estimate every net again from placement
+       (row 29), and no net keeps its wires (row 28).
      - hold before and after each repair in the closing run's tree, global
        route and ECO logs, with the ECO's cell count and router figures
    * - 18
@@ -272,8 +272,12 @@ table. A row whose run has not been made says so.
        included, and routed them again after hold had been repaired on the
        old clock route.
      - low
-     - The ECO keeps the clock nets' wires.
-     - hold on the closing run's extraction after the ECO stage
+     - The clock nets are routed again from their guides with every other
+       net, and the 12 ps hold margin covers what that route changes (hold
+       +7.9 ps at FF on the stage's extraction and +4.9 ps at sign-off in
+       pass-8).
+     - hold on the closing run's extraction after the ECO stage and in its
+       sign-off
    * - 26
      - At 3 or 5 banks the scripts stop: the floorplan and the clock regions
        name four channels and the gap after bank 1.
@@ -295,11 +299,11 @@ table. A row whose run has not been made says so.
        nets that keep their wires, and lays them over those wires: an ECO
        round of 161 cells on drt-6 ran to 1.66 million violations and 43 GB.
      - high
-     - The ECO stage takes the guides off every net that keeps its wires
-       (the clock nets), and routes every signal net again from its guide.
-       Rounds that kept the other signal nets' wires took as long, since the
-       router's first three passes visit the whole block, and both stopped
-       on a pin without an access point (DRT-1231 on drt-6).
+     - No net keeps its wires in the ECO stage's route, and every net but
+       the supplies keeps only its guide. Rounds that kept the other signal
+       nets' wires took as long, since the router's first three passes visit
+       the whole block, and both stopped on a pin without an access point
+       (DRT-1231 on drt-6).
      - the ECO stage's router lines in the closing run
    * - 29
      - ``repair_design`` and ``repair_timing`` estimate every net again from

@@ -140,11 +140,11 @@ reset ends every AXI burst and returns every egress port to its full credit
 count without a credit pulse, and the ``hclk`` registers keep their values.
 After ``core_rst_n`` rises, ``m_axi_rready`` rises within 4 ``core_clk``
 cycles and ``desc_ready`` only once the group maps are reloaded. The first
-AHB transfer after ``hresetn`` may come at the first ``hclk`` edge, and wait
-states hold it until the internal reset ends. The interface section cited
-gives what a reset of one domain alone does. ``score_out`` is unknown for the
-first three ``core_clk`` cycles after power-up, because the feedthrough has
-no reset.
+AHB transfer after ``hresetn`` rises can be sampled at the first ``hclk`` edge
+with ``hresetn`` high, and wait states hold it until the internal reset ends.
+The interface section cited gives what a reset of one domain alone does.
+``score_out`` is unknown for the first three ``core_clk`` cycles after
+power-up, because the feedthrough has no reset.
 
 Scan
 ----

@@ -115,7 +115,7 @@ An AHB reset alone does the following:
   either completes with the whole old value or is replaced by the default. A
   core copy never holds a mix of two values.
 
-The first AHB transfer after ``hresetn`` rises can be driven at the first
+The first AHB transfer after ``hresetn`` rises can be sampled at the first
 ``hclk`` edge with ``hresetn`` high. It is held, with wait states, until the
 internal reset has ended, and then completes normally.
 
@@ -213,9 +213,10 @@ Descriptors
      - Bits 39:11 page address, bits 42:40 group. Other bits are ignored.
 
 A descriptor transfers at an edge where ``desc_valid`` and ``desc_ready`` are
-both high. It enters a two-entry descriptor buffer. ``desc_ready`` is high when
-the core is out of reset, the core copies are loaded, and the buffer has room
-for one more descriptor after the current cycle.
+both high, and enters a two-entry descriptor buffer. ``desc_valid`` may fall
+again without a transfer. ``desc_ready`` is high when the core is out of
+reset, the core copies are loaded, and the buffer has room for one more
+descriptor after the current cycle.
 
 The descriptor at the head of the buffer is taken as follows, at most one a
 cycle and always in arrival order:
@@ -230,8 +231,9 @@ cycle and always in arrival order:
 
 A head descriptor that waits blocks every descriptor behind it, including those
 of other groups. A descriptor that transfers at edge d into an empty buffer,
-with a slot free and room in its group, takes its slot at edge d + 1, and its
-read address is presented from edge d + 2.
+with a slot free and room in its group, takes its slot at edge d + 1, and
+``m_axi_arvalid`` is high from just after edge d + 2, so its earliest AR
+transfer is at edge d + 3.
 
 Egress ports
 ~~~~~~~~~~~~
@@ -285,9 +287,9 @@ edge.
      - Slot that the tile releases.
 
 Every egress output comes from a register. While ``egress<p>_valid`` is low,
-the other outputs of port p hold the values of the last beat sent. After a core
-reset, slot, beat, last and error are 0, and data is unknown until the first
-beat.
+the other outputs of port p hold the values of the last beat sent. From the
+first ``core_clk`` edge at which ``core_rst_n`` is low, slot, beat, last and
+error are 0, and data is unknown until the first beat.
 
 Delivery
   Each port keeps a queue of its slots in allocation order. It sends every beat
@@ -311,7 +313,10 @@ Acks
   t is accepted only if ``egress<p>_ack_slot`` is the oldest slot in port p's
   queue. It then clears port p's bit in that slot's consumer mask and removes
   the slot from the queue. Every other ack (a slot that the port does not hold,
-  or one that is not its oldest) is ignored and counted in ``ACK_ERRORS``.
+  or one that is not its oldest) is ignored and counted in ``ACK_ERRORS``. A
+  tile must ack each page, and keep returning credits, without waiting for a
+  later page. An unacked page keeps its slot, and once every slot is held no
+  descriptor is taken for any port.
 
 Early acks
   An ack may come before the page has been sent in full. It ends the delivery
@@ -326,7 +331,9 @@ Release
   allocated until its burst ends. When an accepted ack at edge t empties the
   mask of a complete slot, the slot-free register is loaded at edge t + 1 (the
   ack register loads at edge t), and a descriptor can take the slot at edge
-  t + 2.
+  t + 2. When the mask is already empty as beat 63 is sampled on R at edge t,
+  the slot-free register is loaded at edge t + 2, and a descriptor can take
+  the slot at edge t + 3.
 
 Latency
   With no contention, a beat sampled on the R channel at edge t reaches an
@@ -384,7 +391,9 @@ when ``hsel``, ``htrans[1]`` and ``hready`` are high. Only 32-bit accesses
 any address in the map or not, ends with an ERROR response and changes
 nothing. An address that is not in the map reads as 0 and ignores writes,
 with an OKAY response and no wait state. ERROR takes the usual two
-cycles (``hresp`` high with ``hreadyout`` low, then both high).
+cycles (``hresp`` high with ``hreadyout`` low, then both high). A refused size
+or alignment gets its first ERROR cycle with no wait state before it, unless
+the transfer is held after ``hresetn`` rises.
 
 Registers in the ``hclk`` domain (``ID``, ``GROUP_CFG``) are read with no wait
 state. An access to core state (a write of ``GROUP_CFG``, or any access to the
@@ -416,8 +425,7 @@ whole new ones, never a mix.
      - 7:0 port mask, 12:8 slot limit
      - mask 0xFF, limit ``SLOTS``
      - Map and limit of group g (0 to 7). A limit above ``SLOTS`` reads back
-       as written and acts as ``SLOTS``. A limit of 0 stops the group. Other
-       bits read as 0.
+       as written and acts as ``SLOTS``. A limit of 0 stops the group.
    * - 0x100
      - ``DESC_ACCEPTED``
      - RO
@@ -471,9 +479,10 @@ whole new ones, never a mix.
      - 0
      - One bit a slot, set while the slot is allocated.
 
-The counters, the error record and ``SLOTS_BUSY`` live in the core domain and
-reset with ``core_rst_n``. Counters wrap at 2^32. A write to ``ID`` is
-ignored with an OKAY response and no wait state. A write to a read-only
+Bits that a register's row does not name read as 0. The counters, the error
+record and ``SLOTS_BUSY`` live in the core domain and reset with
+``core_rst_n``. Counters wrap at 2^32. A write to ``ID`` is ignored with an
+OKAY response and no wait state. A write to a read-only
 register in the core domain is ignored as well, but it crosses to the core like
 every other access to core state, so it has wait states and ends with ERROR
 when the core is in reset. A misplaced ``m_axi_rlast`` records response 0 in
@@ -532,8 +541,10 @@ Where requests meet
      - Every ack is judged alone against its own port's queue. All accepted
        ones clear their bits together, and the slot frees once.
    * - An ack and a grant of the same slot for one port in one cycle
-     - The beat is sent. The ack ends delivery from the next cycle's grants,
-       within the bound under Early acks.
+     - The beat is sent. An ack sampled at edge t ends delivery after one
+       more grant. A beat of that page that the port requests in the cycle
+       after edge t can still be granted if it wins its bank, and the tile
+       samples it at edge t + 5. No later beat of the page is sent.
    * - An ack of the oldest slot while that slot is the port's delivery slot
        and the port's next slot is waiting
      - Delivery moves to the next slot. No beat of the acked page is sent

@@ -302,10 +302,11 @@ flop of its own, not decoded from the mask, because it drives the SRAM chip
 enable directly.
 
 When an accepted ack moves a port's delivery to its next slot, the port
-makes no request for one cycle. Its readiness register still describes the
-old slot in that cycle, and a grant from it would read a beat of the new slot
-before it is written. The scheduler pipeline model finds that read when the
-pause is removed.
+makes no request for one cycle, unless beat 63 is granted at the same edge,
+since the lookahead already covers the next slot's beat 0. Its readiness
+register still describes the old slot in that cycle, and a grant from it would
+read a beat of the new slot before it is written. The scheduler pipeline model
+finds that read when the pause is removed.
 
 Ignored acks are registered, summed over the eight ports and registered
 again, so ``ACK_ERRORS`` counts an ignored ack three edges after its ack
