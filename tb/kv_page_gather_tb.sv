@@ -2025,8 +2025,8 @@ module kv_page_gather_tb;
     $display("FIGURE traffic_start_ns %0.1f", first_r_time);
     $display("FIGURE traffic_end_ns %0.1f", last_egress_time);
     print_latency();
-    if (ingress < 0.99) fail($sformatf("ingress rate %0.4f beats a cycle, below 0.99", ingress));
-    if (egress < 0.99) fail($sformatf("egress rate %0.4f beats a cycle, below 0.99", egress));
+    if (ingress < 1.0) fail($sformatf("ingress rate %0.4f beats a cycle, below 1", ingress));
+    if (egress < 1.0) fail($sformatf("egress rate %0.4f beats a cycle, below 1", egress));
     check_counters("after the workload");
   endtask
 
@@ -2237,8 +2237,8 @@ module kv_page_gather_tb;
     $display("FIGURE drift_ingress_beats_per_cycle %0.4f", ingress);
     $display("FIGURE drift_egress_beats_per_cycle %0.4f", egress);
     if (in_beats < 4096) fail($sformatf("bench: only %0d beats arrived after the stall, too few to measure", in_beats));
-    if (ingress < 0.99) fail($sformatf("ingress rate %0.4f after the drift, below 0.99", ingress));
-    if (egress < 0.99) fail($sformatf("egress rate %0.4f after the drift, below 0.99", egress));
+    if (ingress < 1.0) fail($sformatf("ingress rate %0.4f after the drift, below 1", ingress));
+    if (egress < 1.0) fail($sformatf("egress rate %0.4f after the drift, below 1", egress));
     check_counters("after the drift");
 
     $display("drift: a stored page streams while the next burst waits 100 cycles");
@@ -2271,7 +2271,7 @@ module kv_page_gather_tb;
       real rate;
       rate = real'(BEATS - CREDITS) / real'(watch_edge[p][BEATS-1] - watch_edge[p][CREDITS] + 1);
       stored += rate / 4.0;
-      if (rate < 0.99) fail($sformatf("port %0d streamed the stored page at %0.4f beats a cycle, below 0.99", p, rate));
+      if (rate < 1.0) fail($sformatf("port %0d streamed the stored page at %0.4f beats a cycle, below 1", p, rate));
     end
     $display("FIGURE stored_page_beats_per_cycle %0.4f", stored);
     watch_page = -1;
