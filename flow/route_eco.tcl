@@ -7,8 +7,9 @@
 # report on a new extraction. Before the detailed route, the changed nets' slew is checked on
 # the new global route and repaired there. Every net, the clock nets too, is routed again in
 # detail from its guide, unless the round is small enough for the incremental mode below, which
-# routes only the changed nets and is off until it has been run. The database is written before
-# the new extraction, because extract_parasitics takes the router's patches off the wires.
+# routes only the changed nets, falls back to the full route when it leaves violations, and is off
+# until it has been run. The database is written before the new extraction, because
+# extract_parasitics takes the router's patches off the wires.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
 set flow_dir $::env(FLOW_DIR)
@@ -199,37 +200,73 @@ if {[llength $changed_insts]} {
 
   set drt_args [list -output_drc $reports/5_route_eco_drc.rpt -output_maze $results/maze_eco.log -verbose 1]
   foreach {variable flag} {OR_SEED -or_seed OR_K -or_k VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer
-    VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer DETAILED_ROUTE_END_ITERATION -droute_end_iter} {
+    VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
     if {[env_var_exists_and_non_empty $variable]} {
       lappend drt_args $flag $::env($variable)
     }
   }
+
+  # Give every call its pass limit, since the router keeps the last one it was given (seen on a
+  # probe of the platform's gcd design); 64 is the router's own default
+  set end_iteration 64
+  if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
+    set end_iteration $::env(DETAILED_ROUTE_END_ITERATION)
+  }
+
   # Route again, up to twice, after taking the wires off the nets of any pin that the router
   # finds without an access point
-  set log_file [file join $::env(LOG_DIR) 5_2_route_eco.log]
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route {*}$drt_args} message]} {
-      break
+  proc eco_detailed_route {drt_args} {
+    set log_file [file join $::env(LOG_DIR) 5_2_route_eco.log]
+    for {set attempt 1} {1} {incr attempt} {
+      if {![catch {detailed_route {*}$drt_args} message]} {
+        return
+      }
+      set stuck [eco_pins_without_access $log_file]
+      if {$attempt > 2 || ![string match "*DRT-1231*" $message] || ![llength $stuck]} {
+        error "route_eco: detailed route failed: $message"
+      }
+      set cleared 0
+      foreach name $stuck {
+        set iterm [eco_iterm $name]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set wire [[$iterm getNet] getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+          eco_restore_guides [[$iterm getNet] getName]
+          incr cleared
+        }
+      }
+      if {!$cleared} {
+        error "route_eco: detailed route failed on pins whose nets have no wires: $message"
+      }
+      puts "route_eco: [llength $stuck] pins without access points, their nets' wires taken off, routing again"
     }
-    set stuck [eco_pins_without_access $log_file]
-    if {$attempt > 2 || ![string match "*DRT-1231*" $message] || ![llength $stuck]} {
-      error "route_eco: detailed route failed: $message"
-    }
-    set cleared 0
-    foreach name $stuck {
-      set iterm [eco_iterm $name]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-      set wire [[$iterm getNet] getWire]
+  }
+
+  # Stop the incremental route after 20 passes. Only the changed nets have guides there, so the
+  # router can move no other net to clear a violation, and a round that has not converged by then
+  # is routed again in the full mode below.
+  if {$incremental} {
+    eco_detailed_route [concat $drt_args -droute_end_iter [expr {min(20, $end_iteration)}]]
+  } else {
+    eco_detailed_route [concat $drt_args -droute_end_iter $end_iteration]
+  }
+
+  # Route the whole block again from the guides when the incremental route left violations
+  if {$incremental && [detailed_route_num_drvs] > 0} {
+    puts "route_eco: the incremental route left [detailed_route_num_drvs] violations, routing every net again from its guide"
+    set destroyed 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+      set wire [$net getWire]
       if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
-        eco_restore_guides [[$iterm getNet] getName]
-        incr cleared
+        incr destroyed
       }
+      eco_restore_guides [$net getName]
     }
-    if {!$cleared} {
-      error "route_eco: detailed route failed on pins whose nets have no wires: $message"
-    }
-    puts "route_eco: [llength $stuck] pins without access points, their nets' wires taken off, routing again"
+    puts "route_eco: wires taken off $destroyed nets"
+    eco_detailed_route [concat $drt_args -droute_end_iter $end_iteration]
   }
   if {![design_is_routed]} {
     error "route_eco: the detailed route left nets unrouted"
