@@ -344,6 +344,83 @@ if {[llength $lengths] == 16 && $scanned == $scan_flops && ![llength $plain_flop
   fail "chains hold $scanned of $scan_flops scan flops, [llength $plain_flops] flops are not scan flops"
 }
 
+# Follow a net forward and return the pins it reaches other than the D and SI of one flop.
+# A gate is followed only while its output stays on that flop's D path.
+proc stray_loads {net flop} {
+  set stray {}
+  set pending [list $net]
+  set seen {}
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach bterm [$net getBTerms] {
+      lappend stray "port [$bterm getName]"
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {$inst eq $flop && $pin in {D SI}} continue
+      set outputs [lmap out [$inst getITerms] {expr {[$out isOutputSignal] && [$out getNet] ne "NULL" ? [$out getNet] : [continue]}}]
+      if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock] || ![llength $outputs]} {
+        lappend stray "[$inst getName]/$pin"
+      } else {
+        lappend pending {*}$outputs
+      }
+    }
+  }
+  return $stray
+}
+
+# Name the stages of every synchronizer by instance, bit and register
+set sync_stages [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isSequential]} continue
+  set name [string map {\\ ""} [$inst getName]]
+  if {[regexp {^(.*_sync[./])(stage_\d+_q|q)(\[\d+\])?(\$|$)} $name -> sync register bit]} {
+    dict set sync_stages "$sync$register$bit" $inst
+  }
+}
+
+# Check that each first stage drives its own second stage alone
+set first_stages 0
+set bad_stages 0
+dict for {key inst} $sync_stages {
+  if {![regexp {^(.*[./])stage_1_q(\[\d+\])?$} $key -> sync bit]} continue
+  incr first_stages
+  set second ""
+  foreach register {stage_2_q q} {
+    if {[dict exists $sync_stages "$sync$register$bit"]} {
+      set second [dict get $sync_stages "$sync$register$bit"]
+      break
+    }
+  }
+  set output [$inst findITerm QN]
+  set problem ""
+  if {$second eq ""} {
+    set problem "has no second stage"
+  } elseif {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    set problem "has no QN net"
+  } elseif {[llength [set stray [stray_loads [$output getNet] $second]]]} {
+    set shown [lrange $stray 0 4]
+    if {[llength $stray] > 5} {
+      lappend shown "[expr {[llength $stray] - 5}] more"
+    }
+    set problem "drives [join $shown {, }] beside its second stage [$second getName]"
+  }
+  if {$problem ne ""} {
+    fail "synchronizer first stage [$inst getName] $problem"
+    incr bad_stages
+  }
+}
+if {$first_stages == 0} {
+  fail "no synchronizer first stage found"
+} elseif {$bad_stages == 0} {
+  pass "$first_stages synchronizer first stages drive their own second stages alone"
+}
+
 if {$failures} {
   puts "floorplan-check: FAIL ($failures problems)"
   exit 1

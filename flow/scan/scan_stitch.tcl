@@ -84,7 +84,7 @@ proc scan_out_load { block port_name buffer_master } {
 }
 
 # Order a group of flops as a U of snaked bands that starts and ends at one edge
-# Each entry is {instance x y}. The band height minimizes the wire length for
+# Each entry is {flops x y}. The band height minimizes the wire length for
 # evenly spread flops (sqrt(3 / density)).
 proc scan_order { flops start_north } {
   set by_x [lsort -real -index 1 $flops]
@@ -120,17 +120,58 @@ proc scan_order { flops start_north } {
   return $order
 }
 
-# A flat netlist keeps only instance paths, so a synchronizer first stage is
-# taken to be a stage_1_q register directly inside an instance named *_sync.
-proc scan_is_first_stage { inst } {
-  if { ![regexp {(^|[./])[^./]*_sync[./]stage_1_q(\\?\[|\$|$)} [$inst getName]] } {
-    return 0
+# A flat netlist keeps only instance paths, so a synchronizer stage is taken to be a
+# stage_<n>_q or q register directly inside an instance named *_sync. Return the
+# synchronizer with its bit and the stage number, or nothing.
+proc scan_sync_stage { inst } {
+  set name [string map {\\ ""} [$inst getName]]
+  if { ![regexp {^(.*_sync)[./](?:stage_(\d+)_q|q)(\[\d+\])?(\$|$)} $name -> sync stage bit] } {
+    return {}
   }
   set module [$inst getModule]
-  if { $module == "NULL" || $module == [[$inst getBlock] getTopModule] } {
-    return 1
+  if { $module != "NULL" && $module != [[$inst getBlock] getTopModule]
+       && ![regexp {^(sync_[23]ff|reset_sync)} [$module getName]] } {
+    return {}
   }
-  return [regexp {^(sync_[23]ff|reset_sync)} [$module getName]]
+
+  # The last stage takes the name of the output, q, so it is numbered after every other
+  if { $stage == "" } {
+    set stage 99
+  }
+  return [list $sync$bit $stage]
+}
+
+# Split units into strips of equal flop count, west to east. A synchronizer that would
+# cross a cut waits for the next strip, and the flops behind it fill this one.
+proc scan_strips { units count } {
+  set total 0
+  foreach unit $units {
+    incr total [llength [lindex $unit 0]]
+  }
+  set strips {}
+  set strip {}
+  set waiting {}
+  set filled 0
+  foreach unit [lsort -real -index 1 $units] {
+    set end [expr { ([llength $strips] + 1) * $total / $count }]
+    set size [llength [lindex $unit 0]]
+    if { $filled + $size > $end } {
+      lappend waiting $unit
+      continue
+    }
+    lappend strip $unit
+    incr filled $size
+    if { $filled == $end && [llength $strips] < $count - 1 } {
+      lappend strips $strip
+      set strip $waiting
+      set waiting {}
+      foreach unit $strip {
+        incr filled [llength [lindex $unit 0]]
+      }
+    }
+  }
+  lappend strips [concat $strip $waiting]
+  return $strips
 }
 
 proc scan_port_y { block port_name } {
@@ -154,9 +195,9 @@ if { [$enable_net getITermCount] == 1 } {
 # Chains of each clock, in order of chain number
 set chain_plan [dict create core_clk {0 14} hclk {15 15}]
 
-# Collect the scan flops by clock
-set flops [dict create]
-set first_stages 0
+# Collect the scan flops by clock, each a unit of its own or a synchronizer stage
+set units [dict create]
+set stages [dict create]
 foreach inst [$block getInsts] {
   if { ![string match SDFH* [[$inst getMaster] getName]] } {
     continue
@@ -172,10 +213,29 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set x [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
   set y [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
-  dict lappend flops $clock [list $inst $x $y]
-  incr first_stages [scan_is_first_stage $inst]
+  set stage [scan_sync_stage $inst]
+  if { $stage == {} } {
+    dict lappend units $clock [list [list [list $inst $x $y]] $x $y]
+  } else {
+    dict lappend stages [list $clock [lindex $stage 0]] [list [lindex $stage 1] $inst $x $y]
+  }
 }
-puts "scan_stitch: $first_stages synchronizer first stages are kept off the chain ends"
+
+# Make each synchronizer one unit at the mean of its stages, in stage order
+# A unit ends on its last stage, so no chain ends on a first stage, and the only scan
+# input that a first stage drives is its second stage's.
+dict for {key members} $stages {
+  lassign $key clock sync
+  set members [lsort -integer -index 0 $members]
+  if { [lindex $members 0 0] == 1 && [llength $members] < 2 } {
+    utl::error FLW 7208 "scan_stitch: synchronizer $sync has no second stage on $clock"
+  }
+  set flops [lmap member $members { lrange $member 1 end }]
+  set x [expr { [tcl::mathop::+ {*}[lmap flop $flops { lindex $flop 1 }]] / [llength $flops] }]
+  set y [expr { [tcl::mathop::+ {*}[lmap flop $flops { lindex $flop 2 }]] / [llength $flops] }]
+  dict lappend units $clock [list $flops $x $y]
+  puts "scan_stitch: $sync stitched as [join [lmap flop $flops { [lindex $flop 0] getName }] {, }]"
+}
 
 # Remove the temporary tie on the scan inputs
 set tie_net [$block findNet scan_si_tie_lo]
@@ -194,38 +254,20 @@ set chains [dict create]
 dict for {clock range} $chain_plan {
   lassign $range first last
   set count [expr { $last - $first + 1 }]
-  set members [lsort -real -index 1 [dict get $flops $clock]]
-  set total [llength $members]
-  if { $total < $count } {
-    utl::error FLW 7207 "scan_stitch: $total $clock flops for $count chains"
+  set strips [scan_strips [dict get $units $clock] $count]
+  if { [llength $strips] < $count || {} in $strips } {
+    utl::error FLW 7207 "scan_stitch: too few $clock flops for $count chains"
   }
   for { set strip 0 } { $strip < $count } { incr strip } {
     set chain [expr { $first + $strip }]
-    set group [lrange $members [expr { $strip * $total / $count }] \
-      [expr { ($strip + 1) * $total / $count - 1 }]]
+    set group [lindex $strips $strip]
 
     # Start and end the chain at the edge of its ports
-    set ys [lmap flop $group { lindex $flop 2 }]
+    set ys [lmap unit $group { lindex $unit 2 }]
     set middle [expr { ([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 }]
     set port_y [scan_port_y $block "scan_in\[$chain\]"]
     set start_north [expr { $port_y == "" || $port_y / double($dbu) >= $middle }]
-    set order [scan_order $group $start_north]
-
-    # Keep a synchronizer first stage off the chain end
-    set end [expr { [llength $order] - 1 }]
-    if { [scan_is_first_stage [lindex $order $end 0]] } {
-      set swap $end
-      while { $swap > 0 && [scan_is_first_stage [lindex $order $swap 0]] } {
-        incr swap -1
-      }
-      if { [scan_is_first_stage [lindex $order $swap 0]] } {
-        utl::error FLW 7208 "scan_stitch: chain $chain holds only synchronizer first stages"
-      }
-      set last_flop [lindex $order $end]
-      lset order $end [lindex $order $swap]
-      lset order $swap $last_flop
-      puts "scan_stitch: chain $chain ends on [[lindex $order $end 0] getName], swapped from position $swap"
-    }
+    set order [concat {*}[lmap unit [scan_order $group $start_north] { lindex $unit 0 }]]
     dict set chains $chain [list $clock $order]
   }
 }
