@@ -798,7 +798,7 @@ Clocks
 ------
 
 ``core_clk`` (1.0 GHz) clocks about 9,600 flops, the eight SRAMs and about 80
-clock gates. ``hclk`` (400 MHz) clocks about 220 flops, all in the band
+clock gates. ``hclk`` (400 MHz) clocks about 190 flops, all in the band
 below the west column. The two clocks are asynchronous, and no path is timed between them
 except the bounds on the crossings below.
 
@@ -1004,13 +1004,13 @@ Scan
 
 Scan is inserted by an odb script after placement, because OpenROAD's
 ``scan_replace`` fails on this kit. It builds 15 chains on ``core_clk``
-(about 640 flops each) and one on ``hclk`` (about 220), stitched by location
+(about 670 flops each) and one on ``hclk`` (about 185), stitched by location
 and never mixing clocks. A synchronizer's stages are stitched in order, and no
 chain ends on a first stage, to keep each first stage driving only its second
 stage. ``test_mode`` holds both reset synchronizers open, and the reset pins
 then drive the internal resets directly. The synchronizers' four flops have no
 scan input and stay off the chains. In ``shift`` both clocks run at 100 MHz,
-and the longest chain loads in 6.4 us.
+and the longest chain loads in about 6.7 us.
 
 Resets
 ------
