@@ -490,6 +490,12 @@ module kv_page_gather_tb;
   int ahb_gap_pct;
   int dummy_wait_pct;
 
+  // hreadyout during hresetn
+  string hreset_case;
+  longint hreset_edges_checked;
+  int hreset_low_run;
+  bit hreset_monitor_on;
+
   // Random numbers, one stream each for the core models, the AHB manager and the test program
   function automatic longint unsigned rnd64(int stream);
     longint unsigned z;
@@ -3213,6 +3219,136 @@ module kv_page_gather_tb;
     for (int k = 0; k <= int'($ceil(write_ns / HCLK_PERIOD)) + 2; k++) sweep_hreset_point(1, k);
     for (int k = 0; k <= int'($ceil(read_ns / HCLK_PERIOD)) + 2; k++) sweep_hreset_point(0, k);
     check_counters("after the sweeps");
+    hreset_ready_trials();
+  endtask
+
+  // Check hreadyout at every hclk edge with hresetn low, the first one included
+  task automatic hreset_ready_monitor();
+    forever begin
+      @(posedge hclk);
+      if (hresetn) hreset_low_run = 0;
+      else begin
+        hreset_low_run++;
+        hreset_edges_checked++;
+        if (hreadyout !== 1'b1)
+          fail($sformatf("ahb_reset: %s: hreadyout is %b at hclk edge %0d with hresetn low", hreset_case, hreadyout,
+                         hreset_low_run));
+      end
+    end
+  endtask
+
+  task automatic hreset_monitor_start();
+    if (hreset_monitor_on) return;
+    hreset_monitor_on = 1;
+    fork
+      hreset_ready_monitor();
+    join_none
+  endtask
+
+  function automatic string hreset_access_name(int kind);
+    case (kind)
+      0: return "DESC_ACCEPTED read";
+      1: return "GROUP_CFG[6] write";
+      2: return "halfword read of 102 (ERROR)";
+      default: return "word write to 042 (ERROR)";
+    endcase
+  endfunction
+
+  function automatic int hreset_access_push(int kind);
+    case (kind)
+      0: return ahb_push(REG_DESC_ACCEPTED, 0, '0, 3'd2, 1, 2'b10);
+      1: return ahb_push(REG_GROUP_CFG + 12'(4 * 6), 1, random_cfg(), 3'd2, 1, 2'b10);
+      2: return ahb_push(REG_DESC_ACCEPTED + 12'h002, 0, '0, 3'd1, 1, 2'b10);
+      default: return ahb_push(REG_GROUP_CFG + 12'h002, 1, random_cfg(), 3'd2, 1, 2'b10);
+    endcase
+  endfunction
+
+  // Measure the wait states of one access kind at both hclk phases against core_clk
+  task automatic hreset_probe(int kind, output int waits);
+    int id;
+    waits = 0;
+    for (int k = 0; k < 2; k++) begin
+      repeat (8 + k) @(hclk_tick);
+      id = hreset_access_push(kind);
+      ahb_wait(id);
+      if (x_resp[id] !== (kind >= 2))
+        fail($sformatf("ahb_reset: %s without reset ended with %s", hreset_access_name(kind), x_resp[id] ? "ERROR" : "OKAY"));
+      else if (kind == 0 && x_rdata[id] !== exp_accepted)
+        fail($sformatf("ahb_reset: DESC_ACCEPTED reads %0d, expected %0d", x_rdata[id], exp_accepted));
+      waits = max_int(waits, x_waits[id]);
+    end
+    repeat (8) @(hclk_tick);
+  endtask
+
+  // Assert hresetn offset ns after the edge that opens cycle position of the access's data phase
+  task automatic hreset_trial(int kind, int position, real offset);
+    int id;
+    longint checked_before;
+    real sampled;
+    string outcome;
+    id = hreset_access_push(kind);
+    while (x_state[id] < XFER_ADDRESS) @(hclk_tick);
+    sampled = next_hclk_edge($realtime);
+    #(sampled + (position - 1) * HCLK_PERIOD + offset - $realtime);
+    hreset_case = $sformatf("%s, hresetn falling %0.3f ns into cycle %0d of the data phase", hreset_access_name(kind),
+                            offset, position);
+    checked_before = hreset_edges_checked;
+    hreset_assert();
+    wait_hreset_done();
+    ahb_wait(id);
+    if (x_t_addr[id] < sampled - 0.001 || x_t_addr[id] > sampled + 0.001)
+      fail($sformatf("bench: %s sampled at %0.3f ns, planned for %0.3f ns", hreset_case, x_t_addr[id], sampled));
+    if (hreset_edges_checked - checked_before < HRESET_CYCLES)
+      fail($sformatf("bench: %s: only %0d edges with hresetn low", hreset_case, hreset_edges_checked - checked_before));
+    outcome = (x_state[id] == XFER_DROPPED) ? "dropped" : "completed";
+    $display("ahb_reset: %s: %0d edges with hresetn low checked, transfer %s", hreset_case,
+             hreset_edges_checked - checked_before, outcome);
+
+    // Wait for the default maps and a free channel
+    wait_desc_ready(4000, $sformatf("after %s", hreset_case));
+    if (kind == 1) reg_expect(x_addr[id], GROUP_CFG_DEFAULT, $sformatf("GROUP_CFG after %s", hreset_case));
+    repeat (8) @(hclk_tick);
+  endtask
+
+  // Sweep hresetn over the wait states of core accesses and the first cycle of an ERROR
+  task automatic hreset_ready_trials();
+    int last [4];
+    int positions;
+    real early;
+    real middle;
+    real late;
+    early = 0.1;
+    middle = 1.3;
+    late = HCLK_PERIOD - 0.115;
+    hreset_monitor_start();
+    ahb_no_gap = 1;
+
+    // Measure each access kind
+    positions = 0;
+    for (int kind = 0; kind < 4; kind++) begin
+      int waits;
+      hreset_probe(kind, waits);
+      last[kind] = (kind < 2) ? waits + 1 : waits;
+      if (kind >= 2 && waits != 1)
+        fail($sformatf("ahb_reset: %s has %0d cycles with hreadyout low, expected 1", hreset_access_name(kind), waits));
+      positions = max_int(positions, last[kind]);
+      $display("ahb_reset: %s, wait states without reset: %0d", hreset_access_name(kind), waits);
+    end
+
+    // Cover core accesses up to their last cycle, ERROR responses in their first
+    for (int position = 1; position <= positions; position++) begin
+      for (int kind = 0; kind < 4; kind++) if (position <= last[kind]) hreset_trial(kind, position, early);
+      for (int kind = 2; kind < 4; kind++) if (position <= last[kind]) hreset_trial(kind, position, middle);
+      for (int kind = 0; kind < 4; kind++) if (position <= last[kind]) hreset_trial(kind, position, late);
+    end
+    ahb_no_gap = 0;
+  endtask
+
+  task automatic test_ahb_reset();
+    hreset_monitor_start();
+    run_start();
+    hreset_ready_trials();
+    check_groups("after the hresetn trials");
   endtask
 
   // Set-up
@@ -3293,6 +3429,10 @@ module kv_page_gather_tb;
     ahb_no_gap = 0;
     ahb_gap_pct = 30;
     dummy_wait_pct = 30;
+    hreset_case = "power-up reset";
+    hreset_edges_checked = 0;
+    hreset_low_run = 0;
+    hreset_monitor_on = 0;
     for (int i = 0; i < 4; i++) score_history[i] = '0;
     for (int s = 0; s < SLOTS; s++) slot_owner[s] = -1;
     for (int g = 0; g < GROUPS; g++) begin
@@ -3348,6 +3488,7 @@ module kv_page_gather_tb;
     trace_acks = $test$plusargs("trace_acks");
     if (test_name == "workload") limit_ns = 60000.0;
     else if (test_name == "resets" || test_name == "sweep") limit_ns = 120000.0;
+    else if (test_name == "ahb_reset") limit_ns = 20000.0;
     else limit_ns = 80000.0;
     $display("kv_page_gather_tb: test %s, seed %0d, core_clk %0.3f ns, hclk %0.1f ns at phase %0.3f ns",
              test_name, seed, core_period, HCLK_PERIOD, hclk_phase);
@@ -3369,6 +3510,7 @@ module kv_page_gather_tb;
     else if (test_name == "errors") test_errors();
     else if (test_name == "resets") test_resets();
     else if (test_name == "sweep") test_sweep();
+    else if (test_name == "ahb_reset") test_ahb_reset();
     else fail($sformatf("unknown test %s", test_name));
     finish_run();
   end
