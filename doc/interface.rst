@@ -103,7 +103,8 @@ following:
 An AHB reset alone does the following:
 
 * Every ``hclk`` register returns to its reset value, and an AHB transfer in
-  progress is dropped. ``hreadyout`` is high while ``hresetn`` is low.
+  progress is dropped. ``hreadyout`` is high and ``hresp`` is low while
+  ``hresetn`` is low, from the first ``hclk`` edge at which it is low.
 * The core domain keeps running. Pages in flight keep streaming, and acks and
   credits keep working. From at most 5 ``core_clk`` cycles after ``hresetn``
   falls, ``desc_ready`` is low. Descriptors already in the descriptor buffer

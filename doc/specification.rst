@@ -1091,7 +1091,10 @@ handshake. The port-level rules are in *Interface of the KV-page broadcast
 gather*, section Clocks and resets.
 
 ``hresetn`` is also data to the address-phase registers, which load IDLE
-while it is low. It is therefore timed as an AHB input with the 1.0 ns budget.
+while it is low, and it drives ``hreadyout`` high and ``hresp`` low through one
+gate each, because the response registers reset only at the next ``hclk`` edge.
+It is therefore timed as an AHB input with the 1.0 ns budget, and the paths to
+``hreadyout`` and ``hresp`` have the 0.5 ns that the two budgets leave.
 Only the asynchronous pins of its reset synchronizer are exempt, and they are
 bounded by one ``hclk`` period instead.
 

@@ -256,8 +256,10 @@ module kvg_regs_host #(
     assign group_limit[group] = limit_q;
   end
 
-  assign hreadyout = hreadyout_q;
-  assign hresp = hresp_q;
+  // Answer OKAY with no wait state while hresetn is low
+  // hresetn asserts asynchronously, and the registered response would keep its old value until the next edge.
+  assign hreadyout = hreadyout_q | !hresetn;
+  assign hresp = hresp_q & hresetn;
   assign hrdata = hrdata_q;
   assign request = request_q;
   assign transfer_config = transfer_config_q;

@@ -52,9 +52,9 @@ reason = "asynchronous assertion of each domain's reset, into its reset synchron
 [[crossing]]
 scheme = "other"
 from = ["hresetn"]
-to = ["u_regs.u_host.hrdata", "u_regs.u_host.hresp", "u_regs.u_host.hreadyout", "u_regs.u_host.phase_valid_q"]
+to = ["u_regs.u_host.hrdata", "u_regs.u_host.hresp_q", "u_regs.u_host.hreadyout_q", "u_regs.u_host.phase_valid_q"]
 modes = ["func"]
-reason = "AHB-Lite releases hresetn synchronously to hclk, and these response and address-phase registers take it as a synchronous reset; the SDC times those paths within the 1.0 ns AHB input budget"
+reason = "AHB-Lite releases hresetn synchronously to hclk, and these response and address-phase registers take it as a synchronous reset; hresetn also drives hreadyout high and hresp low through one gate each while it is low; the SDC times those paths within the AHB input and output budgets"
 
 [[crossing]]
 scheme = "synchroniser"
