@@ -7,9 +7,9 @@
 # report on a new extraction. Before the detailed route, the changed nets' slew is checked on
 # the new global route and repaired there. Every net, the clock nets too, is routed again in
 # detail from its guide, unless the round is small enough for the incremental mode below, which
-# routes only the changed nets, falls back to the full route when it leaves violations, and is off
-# until it has been run. The database is written before the new extraction, because
-# extract_parasitics takes the router's patches off the wires.
+# routes only the changed nets and falls back to the full route when it leaves violations. The
+# database is written before the new extraction, because extract_parasitics takes the router's
+# patches off the wires.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
 set flow_dir $::env(FLOW_DIR)
@@ -64,8 +64,6 @@ eco_legalize $changed_insts
 # may not move, so a round of 6,165 nets on drt-6 ended its first pass at 36,566 violations. The
 # clock nets lose their wires as well in the full mode: on pass-6 they kept them without
 # guides, and the route stalled at 1,177 violations for four passes.
-# The incremental mode has not been run yet, so config.mk leaves ECO_INCREMENTAL_NETS at 0 and
-# every round that changes a cell routes the whole block again.
 set incremental_limit 0
 if {[env_var_exists_and_non_empty ECO_INCREMENTAL_NETS]} {
   set incremental_limit $::env(ECO_INCREMENTAL_NETS)
