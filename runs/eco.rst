@@ -241,3 +241,49 @@ after its edits.
 Not run: the probe stopped before the detailed route, so what that route and
 a new extraction make of the repaired nets is not known from it; the next
 full run is the first to route them.
+
+The incremental mode on a probe of gcd (eco-g1)
+-----------------------------------------------
+
+The stage's incremental mode keeps every unchanged net's wires, takes the
+guides off those nets, and routes only the round's nets in detail. Before its
+first use on the block, its mechanics were tried on the platform's own gcd
+design (ORFS ``designs/asap7/gcd``, routed with the stock flow on 2 threads):
+19 hold buffers from ``repair_timing -hold -hold_margin 40`` inside an
+incremental global route, a legalization of every cell (not the stage's, which
+locks all but the new ones), and a detailed route in three forms.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Form
+     - Router passes
+     - Violations at the end
+   * - every net keeps its guide, unchanged nets keep their wires
+     - 4
+     - 0 (35 s)
+   * - only the changed nets have guides (the stage's incremental mode)
+     - 12 of a limit of 12
+     - 5, unchanged from the fourth pass
+   * - the same, then every wire off and every kept guide back (the fallback)
+     - 6
+     - 5
+
+The 5 violations are M1 spacing of the clock root net ``clknet_0_clk`` to two
+moved clock buffers and one M2 short, and they stayed through the fallback's
+full route too, so the probe's unlocked legalization, not the missing guides,
+is their likely cause; the stage's own legalization moves only new cells, which
+the probe did not copy. An earlier try of the second form, with the router's
+default limit of 64 passes, held 5 violations to the sixteenth pass, then rose
+to 32 and was stopped by its 15-minute time-out in the 39th pass. The probe showed two facts that the stage now uses.
+Putting a net's kept guides back with ``odb::dbGuide_create`` works (336 nets,
+which the route then read: 3,078 guides against 834). The router keeps the
+pass limit of its last call: the fallback's route, given no limit, stopped
+after 6 passes because the call before it had a limit of 8. The stage now
+gives every call its limit and falls back to the full route when the
+incremental one ends with violations after 20 passes.
+
+What the probe does not show: the first form ran to 1.66 million violations in
+track assignment on drt-6, a block of 86,000 nets, against gcd's 460, so the
+probe says nothing about which form suits the block. The next full run is the
+first to use the incremental mode on it.

@@ -26,8 +26,9 @@ A full run had grown to about 8.5 hours on this machine. Run pass-13 (`runs/pass
 | Clock slew 60 ps, port skew 50 ps | 50.6 ps at TT; 42.8 ps at SS | signoff clocks |
 | Slew limit 0.32 ns, capacitance, fanout | 0 pins over (worst 0.313 ns at SS) | signoff electrical |
 | Routing, DRC, LVS | 0 opens, 0 shorts, 0 deck violations (the kit has no LVS deck or antenna rules; see `runs/signoff.rst`) | signoff routing, drc, lvs |
-| Ingress rate at least 0.99 beats a cycle | 1.00 | signoff bench |
-| Egress rate at least 0.99 beats a cycle | 1.00 | signoff bench |
+| Ingress rate one beat a cycle (1.0), sustained workload | 1 in pass-8; 1.0000 in the signoff bench of commit 16118cf | signoff bench |
+| Egress rate one beat a cycle (1.0), sustained workload | 1 in pass-8; 1.0000 in the signoff bench of commit 16118cf | signoff bench |
+| Egress rate once ports that drifted apart keep pace again | not recorded for pass-8; 0.9991 in the drift run of the signoff bench of commit 16118cf: missed | bench |
 | Latency at most 7 cycles | 7 | signoff bench |
 | Starting utilization 46%, 2:1 outline | 46.32%, 293.76 x 146.88 um | utilization check |
 | SLVT at most 28% of cells | 1.50% | slvt_share check |
@@ -84,6 +85,7 @@ make picture                  # the final layout's cells coloured by unit
 ## Known weaknesses
 
 - Two mutants survive the bench, although the bars are met (29 of 30 and 19 of 20 caught). One drops the reset of the ingress valid register, whose single wrong cycle falls inside a reset that always spans at least two edges. The other inverts group 3's copy-load qualifier, which moves that copy's update one edge later but still inside the window in which the interface allows either the old or the new map. No port shows either difference, so neither has a test.
+- In the drift run, port p withholds its credits for 64p cycles and then returns them at full rate. Over the rest of that run the mean egress rate is 0.9991 beats a cycle (signoff bench of commit 16118cf), short of one beat a cycle, while its ingress rate and the stored page's rate are 1.0000. The scheduling order makes a port that is ahead wait at a shared bank until the one behind closes the gap (*Interface of the KV-page broadcast gather*, section Scheduling), which costs such cycles while the ports draw together; per-port rates were not taken, so that cause is inferred. The bench holds that run's egress rate to 0.99 and every other rate to 1.
 - The specification's figures that rest on the SRAM views (the 218 ps read, the 50 ps hold, 4 mW a macro) are estimates, because the macros have typical-only timing and no characterized power.
 - Two clock gates take their enables from the R channel inputs (`u_fetch.u_ingress_gate` and `u_fetch.u_error_gate`), unlike the specification's rule that a gate's enable comes from a register or one gate after one. Timing meets, but the error gate's enable was the worst path after the tree in cts-8 (+63.2 ps), so registering the response ahead of it is the first RTL change that a report would justify.
 - The tree by region puts `core_clk`'s root beside its pin at the middle of the north edge and a trunk along the top of the band, so its mean arrival at SS is 541.8 ps in pass-8 against 486.8 ps for the old tree in pass-2n. The 5% derates on that latency cost paths between regions setup at SS and inputs hold at FF, and the west column's `score_in` stems held about 3,200 hold buffers in pass-5.
