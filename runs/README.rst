@@ -582,6 +582,24 @@ decided.
      - -
      - -
      - `pass-13.rst`_
+   * - eco-i1
+     - make signoff from a clean clone of 859f4c3 with ECO_INCREMENTAL_NETS=3000 and ECO_HOLD_MARGIN=5 on the command line, to reach the ECO stage's incremental mode; started at 06:19, stopped by hand at 07:41 in the global-route stage's first route, to give the machine to pass-14. It repeated pass-13 to that point: hold -83.0 ps at FF before the tree stage's repair, tree +68.6 ps, first global route +28.5 ps, 82,559 cells. Placement took 21 min and the tree stage 40 min 44 s (pass-13: 38 and 75 min)
+     - +68.6 tree, +28.5 at the first global route (func, SS)
+     - 0
+     - -15.0 FF after the tree stage
+     - -
+     - -
+     - 82,559 cells and macros, 22,413.9 um2, 54.3% of the core after the tree stage
+     - `eco.rst`_
+   * - eco-g1
+     - the ECO stage's incremental mode tried on the platform's gcd design (19 hold buffers, 2 threads), not on this block
+     - -
+     - -
+     - -
+     - -
+     - 0 with every guide kept; 5 with guides on the changed nets only, and 5 after the fallback to the full route
+     - -
+     - `eco.rst`_
 
 .. _trial-synthesis.rst: trial-synthesis.rst
 .. _clock-tree.rst: clock-tree.rst
