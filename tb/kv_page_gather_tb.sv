@@ -490,7 +490,7 @@ module kv_page_gather_tb;
   int ahb_gap_pct;
   int dummy_wait_pct;
 
-  // hreadyout during hresetn
+  // AHB response during hresetn
   string hreset_case;
   longint hreset_edges_checked;
   int hreset_low_run;
@@ -3223,7 +3223,7 @@ module kv_page_gather_tb;
     hreset_ready_trials();
   endtask
 
-  // Check hreadyout at every hclk edge with hresetn low, the first one included
+  // Check hreadyout and hresp at every hclk edge with hresetn low, the first one included
   task automatic hreset_ready_monitor();
     forever begin
       @(posedge hclk);
@@ -3233,6 +3233,9 @@ module kv_page_gather_tb;
         hreset_edges_checked++;
         if (hreadyout !== 1'b1)
           fail($sformatf("ahb_reset: %s: hreadyout is %b at hclk edge %0d with hresetn low", hreset_case, hreadyout,
+                         hreset_low_run));
+        if (hresp !== 1'b0)
+          fail($sformatf("ahb_reset: %s: hresp is %b at hclk edge %0d with hresetn low", hreset_case, hresp,
                          hreset_low_run));
       end
     end
