@@ -84,13 +84,14 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/grt_post.tcl
 
 # ECO stage
-# A round that changes at most ECO_INCREMENTAL_NETS signal nets routes only those nets again, and
-# falls back to the route of the whole block if that leaves violations (route_eco.tcl). The other
-# nets keep their wires, so the hold margin covers only the new nets' own routes and the gap to
-# sign-off's extraction (3.0 ps at FF in pass-8). On pass-13's detailed route 109 endpoints were
-# under 5 ps at FF and 2,583 under 12 ps; the count under 8 ps was not taken.
-export ECO_HOLD_MARGIN = 8
-export ECO_INCREMENTAL_NETS = 3000
+# route_eco.tcl routes every net again after its repair, so hold is repaired with room for the
+# change that a new route brings. On pass-6 the first detailed route moved hold at FF from
+# +5.0 ps at the global route to -6.0 ps.
+export ECO_HOLD_MARGIN = 12
+# A round that changes at most this many signal nets would route only those nets again
+# (route_eco.tcl). It is 0, so every round routes the whole block: in pass-14 the incremental
+# route of 1,676 nets stopped three times on pins without an access point (DRT-1231).
+export ECO_INCREMENTAL_NETS = 0
 
 # Final stage
 # final_def_stubs.tcl rewrites the short route ends of 6_final.def that the GDS stream would lose.
