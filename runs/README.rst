@@ -600,6 +600,15 @@ decided.
      - 0 with every guide kept; 5 with guides on the changed nets only, and 5 after the fallback to the full route
      - -
      - `eco.rst`_
+   * - pass-14
+     - make signoff, clean clone of 406d65a (hreadyout and hresp forced by hresetn, the synchronizer stitch in stage order, the ECO stage's incremental mode at an 8 ps hold margin) with an empty build folder, started at 07:43; advanced to 4cb5582 (bench and records only) during synthesis and the tree stage; placement 20 min, tree 59 min, global route 28 min, detailed route 1 h 26 min; stopped at 12:12 in its ECO stage's incremental route on DRT-1231 after two retries
+     - -0.4 tree, +27.7 global route, +34.2 detailed route (func, SS)
+     - 0
+     - +5.0 FF after the global-route stage; -7.1 FF, -1.8 SS on the detailed route's extraction (flow view, TNS -109.0 ps)
+     - 0
+     - 0 after 8 passes (1 h 26 min on 14 threads); the ECO round's route did not finish
+     - 86,758 cells and macros, 22,769.9 um2, 55.2% of the core after the global-route stage
+     - `pass-14.rst`_
 
 .. _trial-synthesis.rst: trial-synthesis.rst
 .. _clock-tree.rst: clock-tree.rst
@@ -620,3 +629,4 @@ decided.
 .. _pass-9.rst: pass-9.rst
 .. _pass-11.rst: pass-11.rst
 .. _pass-13.rst: pass-13.rst
+.. _pass-14.rst: pass-14.rst

@@ -12,7 +12,7 @@ Release 1.0 is commit 6d6a4c1. Run pass-8 built it from a clean clone of that co
 
 Since the release, run pass-9 built commit 34ed18c with `make signoff` from a clean clone and an empty build folder (`runs/pass-9.rst`). The sign-off command fails it: **SIGNOFF FAIL** on data slew, 9 pins over 0.32 ns at SS (worst 0.469 ns), on write data nets that the ECO stage's route of the whole block, with 4,175 hold buffers, took about 2.5 times as long as the detailed route had. Release 1.0 (pass-8) therefore stays the last run that sign-off passes, and the table below keeps its figures. The ECO stage now checks the slew of the nets it changes on its own global route, and the global-route stage clones clock drivers whose nets are over the slew aim. Run pass-11 (`runs/pass-11.rst`) stopped in its global-route stage on an incremental route's overflow, which the stage now answers with a full route (commit d9de1b6); continued from its tree database, it passed the global-route stage and was stopped in its detailed route.
 
-A full run had grown to about 8.5 hours on this machine. Run pass-13 (`runs/pass-13.rst`), `make signoff` from a clean clone of 3850e36, advanced in its tree stage to cfb39dc before the global-route stage read the changed script, has the detailed routes on 14 threads, no measure-only route in the tree stage, the global-route stage's hold repair on placement estimates for the nets it changes (1 h 4 min for the stage against pass-11's 1 h 51 min) and the own checks side by side. It also has the one-hot slot copy in the scheduler (commit 2296830). Its placement stage gives +119.6 ps (0.4 ps short of +120), its tree stage +68.6 ps (short of +80, on the allocation path from the tracker's busy register to the scheduler ports' tails) and its global-route stage +64.6 ps with hold +4.7 ps at FF and overflow 0; its detailed route on 14 threads reached 0 violations after 8 passes in 3 h 9 min (first pass 34 minutes against pass-11's 1 h 20 min on 8 threads), with func setup +63.6 ps and hold -8.0 ps at FF on the extraction. Its ECO stage, which repairs hold to 12 ps (about 2,600 endpoints on that route, against about 110 under 5 ps) and then routes the whole block again, stopped in its hold round on an output port endpoint (`score_out[466]`, looked up as a cell pin; the round now buffers ports), so pass-13 has no sign-off figure. The outline is fixed: a 293.76 x 146.88 um die (43,147 um2) at 46.3% starting utilization (`flow/outline.mk`). The runs table in `runs/README.rst` has every run.
+A full run had grown to about 8.5 hours on this machine. Run pass-13 (`runs/pass-13.rst`), `make signoff` from a clean clone of 3850e36, advanced in its tree stage to cfb39dc before the global-route stage read the changed script, has the detailed routes on 14 threads, no measure-only route in the tree stage, the global-route stage's hold repair on placement estimates for the nets it changes (1 h 4 min for the stage against pass-11's 1 h 51 min) and the own checks side by side. It also has the one-hot slot copy in the scheduler (commit 2296830). Its placement stage gives +119.6 ps (0.4 ps short of +120), its tree stage +68.6 ps (short of +80, on the allocation path from the tracker's busy register to the scheduler ports' tails) and its global-route stage +64.6 ps with hold +4.7 ps at FF and overflow 0; its detailed route on 14 threads reached 0 violations after 8 passes in 3 h 9 min (first pass 34 minutes against pass-11's 1 h 20 min on 8 threads), with func setup +63.6 ps and hold -8.0 ps at FF on the extraction. Its ECO stage, which repairs hold to 12 ps (about 2,600 endpoints on that route, against about 110 under 5 ps) and then routes the whole block again, stopped in its hold round on an output port endpoint (`score_out[466]`, looked up as a cell pin; the round now buffers ports), so pass-13 has no sign-off figure. Run pass-14 (`runs/pass-14.rst`), `make signoff` from a clean clone of 406d65a, is the first with `hreadyout` and `hresp` forced by `hresetn` and the synchronizers stitched in stage order. It reached the ECO stage in 3 h 17 min (tree -0.4 ps, since its tree came out 130 ps later than pass-13's; global route +27.7 ps with overflow 0 and hold +5.0 ps at FF; detailed route 0 violations after 8 passes in 1 h 26 min, func setup +34.2 ps and hold -7.1 ps at FF on its extraction). Its ECO round of 814 hold buffers ran in the incremental mode and stopped on pins without an access point (DRT-1231) in all three of its tries, so pass-14 has no sign-off figure either, and the ECO stage routes the whole block again (config.mk, cf1a905). The outline is fixed: a 293.76 x 146.88 um die (43,147 um2) at 46.3% starting utilization (`flow/outline.mk`). The runs table in `runs/README.rst` has every run.
 
 | Target (specification) | Measured in pass-8 | From |
 |---|---|---|
@@ -91,8 +91,8 @@ make picture                  # the final layout's cells coloured by unit
 - The tree by region puts `core_clk`'s root beside its pin at the middle of the north edge and a trunk along the top of the band, so its mean arrival at SS is 541.8 ps in pass-8 against 486.8 ps for the old tree in pass-2n. The 5% derates on that latency cost paths between regions setup at SS and inputs hold at FF, and the west column's `score_in` stems held about 3,200 hold buffers in pass-5.
 - With the RC fit now absorbing routed length, the placement estimate is more pessimistic than before the fit. pass-5's placement meets the +120 ps margin (+125.7 ps, the scheduler's pointer checks) only since the R pins were spread, which moved the fetch ring pointer (+51.1 ps in pass-4) off the gap's west corner. Every input stem needs 20 to 40 ps of hold delay at FF against the mean clock arrival, so the west column holds about 3,200 hold buffers on the `score_in` stems, and their delay at SS limits the tree stage. In pass-11 the tree and global-route stages put in 8,231 hold buffers, mostly on input stems: at FF an input counts from the budgets' reference pin on the early side and its register captures on the late side, with no reconvergence credit for the 176 ps of trunk that both clock paths share, so a west-column score input needs about 60 ps of stem (`runs/pass-11.rst`).
 - The tree stage misses its +80 ps margin in pass-6, pass-7 and pass-8 on one path (+55.7 ps): the core reset synchronizer sits at the top of the west column, and the reset reaches egress port 7's clock gate enable about 270 um away, where the gate's clock arrives 222 ps before the synchronizer's. A trial that fixed the synchronizer at the foot of the centre gap during global placement (tree-r1) raised that path to +72.5 ps and left the tracker's clock gate enables at +65.2 ps, so the gate enables, whose clocks arrive above their registers' leaves, are the common limit; enables computed a cycle earlier in the RTL, or a registered copy of the reset for each region, are the candidates. The `hclk` logic moved into the band below the west column, and the core side of the register block stays at the column's top, whose square below the old corner still holds 61% after placement.
-- The ECO stage routes every net again from its guide, the clock nets included, so it costs about as long as the first detailed route (1 h 52 min at 8 threads in pass-7). Three faults stopped it on drt-6 and one on pass-6, and all four are fixed (`runs/eco.rst`, `runs/pass-7.rst`): the net-name and ECO stages extracted before writing, which took the router's patches off every wire; the detailed router laid tracks on every net's guide over the wires already there (1.66 million violations); the resizer's commands estimated every net again from placement, so the repair missed 48 of the extraction's 56 slew pins; and pass-6's round kept the clock wires without guides, and its route stalled at 1,177 violations. Each of the router's first three passes visits the whole block whatever the round's size, and both incremental rounds on drt-6 that reached the third pass stopped on the same scan enable pin without an access point (DRT-1231), not yet explained. The round repairs hold to 12 ps, since the new route took 4.1 ps of it at FF in pass-7, and that margin costs 2,503 hold buffers where 5 ps took 183. In pass-9 the detailed route left hold at -15.7 ps at FF, the round took 4,175 hold buffers, and its route of the whole block took write data nets below the macros about 2.5 times as long as before, to 0.469 ns of slew at SS, which sign-off fails: the round checked slew again only on placement estimates (`runs/pass-9.rst`). The round now checks the slew of every load pin of the nets it changed on its own global route and repairs them before its detailed route (probe eco-p9 on pass-9's build, `runs/eco.rst`: 14 pins over 272 ps, 0 after 12 cells); pass-11 is the first full run with that check, and the hold buffer count, which sets the route's length, is unchanged. The stage now has an incremental mode that routes only a small round's changed nets (`ECO_INCREMENTAL_NETS` in `flow/config.mk`), left off because no round has run in it yet.
-- A full run takes about 8 hours on this machine, longer than the machine is kept running at a stretch, so no clean run since pass-9 has reached sign-off. pass-13 (`runs/pass-13.rst`) took 38 minutes to placement, 75 for the tree stage, 64 for the global-route stage and 3 h 9 min for its detailed route on 14 threads; the ECO stage then routes the whole block again, which takes about as long. A hold margin at the global-route stage that covers the detailed route's drop would cost about 9,500 buffers (trial grt-m20); an ECO round at a small margin in the ECO stage's incremental mode (about 110 endpoints on pass-13's route) is the candidate, and has not run through a detailed route.
+- The ECO stage routes every net again from its guide, the clock nets included, so it costs about as long as the first detailed route (1 h 52 min at 8 threads in pass-7). Three faults stopped it on drt-6 and one on pass-6, and all four are fixed (`runs/eco.rst`, `runs/pass-7.rst`): the net-name and ECO stages extracted before writing, which took the router's patches off every wire; the detailed router laid tracks on every net's guide over the wires already there (1.66 million violations); the resizer's commands estimated every net again from placement, so the repair missed 48 of the extraction's 56 slew pins; and pass-6's round kept the clock wires without guides, and its route stalled at 1,177 violations. Each of the router's first three passes visits the whole block whatever the round's size, and both incremental rounds on drt-6 that reached the third pass stopped on the same scan enable pin without an access point (DRT-1231), not yet explained. The round repairs hold to 12 ps, since the new route took 4.1 ps of it at FF in pass-7, and that margin costs 2,503 hold buffers where 5 ps took 183. In pass-9 the detailed route left hold at -15.7 ps at FF, the round took 4,175 hold buffers, and its route of the whole block took write data nets below the macros about 2.5 times as long as before, to 0.469 ns of slew at SS, which sign-off fails: the round checked slew again only on placement estimates (`runs/pass-9.rst`). The round now checks the slew of every load pin of the nets it changed on its own global route and repairs them before its detailed route (probe eco-p9 on pass-9's build, `runs/eco.rst`: 14 pins over 272 ps, 0 after 12 cells); pass-11 is the first full run with that check, and the hold buffer count, which sets the route's length, is unchanged. The stage has an incremental mode that routes only a round's changed nets (`ECO_INCREMENTAL_NETS` in `flow/config.mk`), with a fall-back to the whole block when it leaves violations. It is off: in pass-14 a round of 1,676 nets stopped three times on DRT-1231, each time on a new pin beside the round's cells.
+- A full run takes about 8 hours on this machine, longer than the machine is kept running at a stretch, so no clean run since pass-9 has reached sign-off. pass-13 (`runs/pass-13.rst`) took 38 minutes to placement, 75 for the tree stage, 64 for the global-route stage and 3 h 9 min for its detailed route on 14 threads; the ECO stage then routes the whole block again, which takes about as long. A hold margin at the global-route stage that covers the detailed route's drop would cost about 9,500 buffers (trial grt-m20); the ECO stage's incremental mode failed in pass-14. On the machine of pass-14 the stages up to the ECO stage took 3 h 17 min, so a whole run with the full ECO route is estimated at 6 to 6.5 hours there, taking the ECO route as about 1.5 to 2 hours and the final stage, sign-off and own checks as about one hour.
 - drt-6's GDS lacked 15 M2 pieces of its database, because KLayout's DEF reader joins a route's 3 nm end segment into the segment before it and loses the extension at the joint. The final stage therefore writes those segments as paths of their own in the DEF (`flow/final_def_stubs.tcl`), which restored all 15 in a GDS streamed from so6's DEF. On pass-7's route it found no such segment.
 - In pass-9 three pins of the clock tree exceed the 60 ps clock-path slew limit at SS (worst 104.0 ps at the end of a long-wire repeater's 100 um net along the macro row, and bank 1's read-clock net), on the two nets that the global-route stage's new driver clones mend on the estimate (trial clone-p9, not routed in detail). Seven pins exceed it at SS in pass-8 (the own clock_slew check, worst 85.0 ps at bank 3's SRAM clock repeater), although every register clock pin is under it (50.6 ps). Every driver concerned is already a BUFx24. The SRAM repeater's pin came from the lead trim, which the flow now does on the channel side. Two band nets detour to 1.5 and 1.9 times their estimated length, and a west-column net drives 14 leaf buffers; a buffer level on them would move whole groups of registers, port 4's clock gate among them, about 25 ps. The ECO stage cannot see these pins, because the timer's slew report leaves out the `-clock_path` limit (`runs/clock-slew.rst`).
 - The Liberty model's rising clock-to-output of `egress3_data[17]` at SS is 2.26 ps faster than the block's own timing on the extracted route, over the 2 ps tolerance of `make check-views`. The gap follows the port net's wire resistance times the outside load (582 ohm and 10 fF there, 281 ohm and 4 fF with 0.5 ps on `score_out[100]`), as if the model placed the outside load at the driver; that reading rests on these two ports only.
