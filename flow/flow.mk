@@ -26,7 +26,7 @@ FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   FLOW_VERILOG_FILES="$(FLOW_VERILOG_FILES)" \
   FLOW_SRAM_LIB=$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
 
-.PHONY: flow-tech synth floorplan place cts route final views flow-bumps flow-orfs
+.PHONY: flow-tech synth floorplan place cts route route-eco final views flow-bumps flow-orfs
 
 # Choose the cells from the installed kit
 $(FLOW_TECH_DIR)/dont_use.txt: $(FLOW_DIR)/tech_setup.tcl
@@ -87,20 +87,36 @@ $(FLOW_RESULTS)/4_cts.odb: | flow-tech $(FLOW_RESULTS)/3_place.odb
 # that extraction (route_eco.tcl) before the filler cells. FLOW_ECO=0 leaves the ECO stage out.
 FLOW_ECO ?= 1
 
-define FLOW_ROUTE_RECIPE
-	$(FLOW_ORFS) clean_route
-	$(FLOW_ORFS) DONT_USE_CELLS="$(shell cat $(FLOW_TECH_DIR)/dont_use.txt)" do-5_1_grt
-	QT_QPA_PLATFORM=offscreen $(FLOW_ORFS) OR_ARGS=-gui RUN_SCRIPT=$(FLOW_DIR)/grt_map.tcl RUN_LOG_NAME_STEM=5_grt_map run
-	$(FLOW_ORFS) NUM_CORES=$(FLOW_ROUTE_CORES) DONT_USE_CELLS="$(shell cat $(FLOW_TECH_DIR)/dont_use.txt)" do-5_2_route
-	mv $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_drt.odb
+# The part from the net names on, which route-eco runs again from the saved detailed route
+define FLOW_ROUTE_ECO_RECIPE
+	rm -f $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_eco.spef $(FLOW_RESULTS)/5_3_fillcell.odb \
+	  $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc
 	$(FLOW_ORFS) DONT_USE_CELLS="$(shell cat $(FLOW_TECH_DIR)/dont_use.txt)" RUN_SCRIPT=$(FLOW_DIR)/route_names.tcl RUN_LOG_NAME_STEM=5_2_route_names run
 	@test -f $(FLOW_RESULTS)/5_2_route.odb || { echo "route: route_names.tcl wrote no 5_2_route.odb"; exit 1; }
 	$(if $(filter 1,$(FLOW_ECO)),$(FLOW_ORFS) NUM_CORES=$(FLOW_ROUTE_CORES) DONT_USE_CELLS="$(shell cat $(FLOW_TECH_DIR)/dont_use.txt)" RUN_SCRIPT=$(FLOW_DIR)/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco run)
 	$(FLOW_ORFS) DONT_USE_CELLS="$(shell cat $(FLOW_TECH_DIR)/dont_use.txt)" do-5_3_fillcell do-5_route do-5_route.sdc
 endef
 
+define FLOW_ROUTE_RECIPE
+	$(FLOW_ORFS) clean_route
+	$(FLOW_ORFS) DONT_USE_CELLS="$(shell cat $(FLOW_TECH_DIR)/dont_use.txt)" do-5_1_grt
+	QT_QPA_PLATFORM=offscreen $(FLOW_ORFS) OR_ARGS=-gui RUN_SCRIPT=$(FLOW_DIR)/grt_map.tcl RUN_LOG_NAME_STEM=5_grt_map run
+	$(FLOW_ORFS) NUM_CORES=$(FLOW_ROUTE_CORES) DONT_USE_CELLS="$(shell cat $(FLOW_TECH_DIR)/dont_use.txt)" do-5_2_route
+	mv $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_drt.odb
+	$(FLOW_ROUTE_ECO_RECIPE)
+endef
+
 route: flow-tech | $(FLOW_RESULTS)/4_cts.odb
 	$(FLOW_ROUTE_RECIPE)
+
+# Run the stages after the detailed route again from its saved database (5_2_route_drt.odb, with
+# route.guide and 5_1_grt.sdc beside it), when only the ECO stage's scripts or settings changed.
+# The final stage and sign-off then start from the new 5_route.odb.
+route-eco: flow-tech
+	@for f in 5_2_route_drt.odb 5_1_grt.sdc route.guide; do \
+	  test -f $(FLOW_RESULTS)/$$f || { echo "route-eco: no $$f in $(FLOW_RESULTS)"; exit 1; }; done
+	rm -f $(FLOW_RESULTS)/6_final.odb
+	$(FLOW_ROUTE_ECO_RECIPE)
 
 $(FLOW_RESULTS)/5_route.odb: | flow-tech $(FLOW_RESULTS)/4_cts.odb
 	$(FLOW_ROUTE_RECIPE)
