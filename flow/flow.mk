@@ -26,7 +26,7 @@ FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   FLOW_VERILOG_FILES="$(FLOW_VERILOG_FILES)" \
   FLOW_SRAM_LIB=$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
 
-.PHONY: flow-tech synth floorplan place cts route route-eco final views flow-bumps flow-orfs
+.PHONY: flow-tech synth floorplan place cts route route-eco route-slew final views flow-bumps flow-orfs
 
 # Choose the cells from the installed kit
 $(FLOW_TECH_DIR)/dont_use.txt: $(FLOW_DIR)/tech_setup.tcl
@@ -94,6 +94,14 @@ define FLOW_ROUTE_ECO_RECIPE
 	$(FLOW_ORFS) DONT_USE_CELLS="$(shell cat $(FLOW_TECH_DIR)/dont_use.txt)" RUN_SCRIPT=$(FLOW_DIR)/route_names.tcl RUN_LOG_NAME_STEM=5_2_route_names run
 	@test -f $(FLOW_RESULTS)/5_2_route.odb || { echo "route: route_names.tcl wrote no 5_2_route.odb"; exit 1; }
 	$(if $(filter 1,$(FLOW_ECO)),$(FLOW_ORFS) NUM_CORES=$(FLOW_ROUTE_CORES) DONT_USE_CELLS="$(shell cat $(FLOW_TECH_DIR)/dont_use.txt)" RUN_SCRIPT=$(FLOW_DIR)/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco run)
+	$(FLOW_ROUTE_SLEW_RECIPE)
+endef
+
+# The slew repair of the ECO stage's route (route_slew.tcl, which changes nothing when no pin is
+# over the limit), then the filler cells
+define FLOW_ROUTE_SLEW_RECIPE
+	rm -f $(FLOW_RESULTS)/5_2_route_slew.spef $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc
+	$(if $(filter 1,$(FLOW_ECO)),$(FLOW_ORFS) NUM_CORES=$(FLOW_ROUTE_CORES) DONT_USE_CELLS="$(shell cat $(FLOW_TECH_DIR)/dont_use.txt)" RUN_SCRIPT=$(FLOW_DIR)/route_slew.tcl RUN_LOG_NAME_STEM=5_2_route_slew run)
 	$(FLOW_ORFS) DONT_USE_CELLS="$(shell cat $(FLOW_TECH_DIR)/dont_use.txt)" do-5_3_fillcell do-5_route do-5_route.sdc
 endef
 
@@ -117,6 +125,14 @@ route-eco: flow-tech
 	  test -f $(FLOW_RESULTS)/$$f || { echo "route-eco: no $$f in $(FLOW_RESULTS)"; exit 1; }; done
 	rm -f $(FLOW_RESULTS)/6_final.odb
 	$(FLOW_ROUTE_ECO_RECIPE)
+
+# Run the slew repair and the filler cells again from the ECO stage's saved database
+# (5_2_route.odb and 5_2_route_eco.spef)
+route-slew: flow-tech
+	@for f in 5_2_route.odb 5_2_route_eco.spef 5_1_grt.sdc; do \
+	  test -f $(FLOW_RESULTS)/$$f || { echo "route-slew: no $$f in $(FLOW_RESULTS)"; exit 1; }; done
+	rm -f $(FLOW_RESULTS)/6_final.odb
+	$(FLOW_ROUTE_SLEW_RECIPE)
 
 $(FLOW_RESULTS)/5_route.odb: | flow-tech $(FLOW_RESULTS)/4_cts.odb
 	$(FLOW_ROUTE_RECIPE)

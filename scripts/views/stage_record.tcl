@@ -20,6 +20,7 @@ set stages {
   grt   "5_1_grt*.log"     5_grt          40 required
   drt   "5_2_route*.log"   5_2_route_drt   0 required
   eco   "5_2_route_eco*.log" 5_2_route_eco 0 optional
+  slew  "5_2_route_slew*.log" 5_2_route_slew 0 optional
 }
 
 # Find the newest log that has the stage's lines, in the first folder that has one
