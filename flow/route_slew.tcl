@@ -8,7 +8,7 @@
 # nothing and writes nothing. Otherwise it repairs those nets (eco_repair_slew_pins: a stronger
 # driver where one may be used, else a repeater halfway to the loads over the limit), legalizes
 # the new and resized cells with every other cell locked, routes the changed nets globally, and
-# routes only those nets again in detail while every other net keeps its wires. It then writes
+# routes only those nets again in detail while every other net keeps its wires and guides. It then writes
 # 5_2_route.odb and times the result on a new extraction, 5_2_route_slew.spef. It stops with an
 # error if a pin is still over the limit there, or if the incremental route leaves violations:
 # a route of the whole block is the ECO stage's business.
@@ -51,28 +51,17 @@ if {![llength $changed_insts]} {
 eco_legalize $changed_insts
 global_route -end_incremental -congestion_report_file $reports/congestion_slew.rpt
 
-# Take the wires off the changed nets. Every other net keeps its wires, and its guides are kept
-# aside, since the router lays tracks on every guide that it reads, over the wires already there
-# (1.66 million violations on drt-6's first incremental round).
+# Take the wires off the changed nets. Every other net keeps its wires and its guides. On
+# pass-15's route, with the other nets' guides set aside as the ECO stage's incremental mode does,
+# the router's first pass over the block found 1,381 violations (1,323 of them metal spacing on M1
+# and M2) for six changed nets, and its second pass cleared only 30 of them in its first half. The
+# guides are therefore kept, as in the ECO recipe of the sign-off command's closing notes.
 set changed_nets [eco_signal_nets_of $changed_insts]
 foreach net_name $changed_nets {
   set wire [[$block findNet $net_name] getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
-}
-set ::kept_guides [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-  if {[$net getWire] eq "NULL"} continue
-  set guides {}
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-      [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
-  }
-  dict set ::kept_guides [$net getName] $guides
-  $net clearGuides
 }
 set unrouted {}
 foreach net [$block getNets] {
@@ -88,8 +77,8 @@ puts "route_slew: [llength $changed_nets] changed nets, [llength $unrouted] nets
 
 # Route in detail with the flow's own settings and a limit of 20 passes, stated on the call
 # since the router keeps the last limit that it was given. A pin without an access point
-# (DRT-1231, as in pass-14's incremental ECO route) takes the wires off its net, gives the net
-# its guides back, and the route runs again, at most twice.
+# (DRT-1231, as in pass-14's incremental ECO route) takes the wires off its net, and the route
+# runs again, at most twice.
 set drt_args [list -output_drc $reports/5_route_slew_drc.rpt -output_maze $results/maze_slew.log -verbose 1 \
   -droute_end_iter 20]
 foreach {variable flag} {OR_SEED -or_seed OR_K -or_k VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer
@@ -115,15 +104,6 @@ for {set attempt 1} {1} {incr attempt} {
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
     odb::dbWire_destroy $wire
-    if {[dict exists $::kept_guides [$net getName]]} {
-      foreach guide [dict get $::kept_guides [$net getName]] {
-        lassign $guide layer via_layer x0 y0 x1 y1 congested to_term jumper
-        set created [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
-        $created setIsConnectedToTerm $to_term
-        $created setIsJumper $jumper
-      }
-      dict unset ::kept_guides [$net getName]
-    }
     incr cleared
   }
   if {!$cleared} {
@@ -138,16 +118,6 @@ if {![design_is_routed]} {
   error "route_slew: the detailed route left nets unrouted"
 }
 
-# Give the kept guides back, so that the database carries every net's guides as before
-dict for {net_name guides} $::kept_guides {
-  set net [$block findNet $net_name]
-  foreach guide $guides {
-    lassign $guide layer via_layer x0 y0 x1 y1 congested to_term jumper
-    set created [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
-    $created setIsConnectedToTerm $to_term
-    $created setIsJumper $jumper
-  }
-}
 write_db $results/5_2_route.odb
 
 # Time the result on a new extraction; the database is written first, because
