@@ -92,6 +92,10 @@ export ECO_HOLD_MARGIN = 12
 # (route_eco.tcl). It is 0, so every round routes the whole block: in pass-14 the incremental
 # route of 1,676 nets stopped three times on pins without an access point (DRT-1231).
 export ECO_INCREMENTAL_NETS = 0
+# The slew repair after the ECO stage (route_slew.tcl) routes every net again from its guide
+# when it changes anything: in pass-15 its incremental route of six nets met about 1,400 router
+# violations away from them in its first pass.
+export SLEW_INCREMENTAL = 0
 
 # Final stage
 # final_def_stubs.tcl rewrites the short route ends of 6_final.def that the GDS stream would lose.

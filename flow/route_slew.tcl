@@ -8,10 +8,10 @@
 # nothing and writes nothing. Otherwise it repairs those nets (eco_repair_slew_pins: a stronger
 # driver where one may be used, else a repeater halfway to the loads over the limit), legalizes
 # the new and resized cells with every other cell locked, routes the changed nets globally, and
-# routes only those nets again in detail while every other net keeps its wires and guides. It then writes
-# 5_2_route.odb and times the result on a new extraction, 5_2_route_slew.spef. It stops with an
-# error if a pin is still over the limit there, or if the incremental route leaves violations:
-# a route of the whole block is the ECO stage's business.
+# routes in detail again: only the changed nets, while every other net keeps its wires and
+# guides, if SLEW_INCREMENTAL is 1, else every net from its guide, as the ECO stage does. It
+# then writes 5_2_route.odb and times the result on a new extraction, 5_2_route_slew.spef. It
+# stops with an error if the route leaves violations or a pin is still over the limit.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
 set flow_dir $::env(FLOW_DIR)
@@ -51,14 +51,18 @@ if {![llength $changed_insts]} {
 eco_legalize $changed_insts
 global_route -end_incremental -congestion_report_file $reports/congestion_slew.rpt
 
-# Take the wires off the changed nets. Every other net keeps its wires and its guides. On
-# pass-15's route, with the other nets' guides set aside as the ECO stage's incremental mode does,
-# the router's first pass over the block found 1,381 violations (1,323 of them metal spacing on M1
-# and M2) for six changed nets, and its second pass cleared only 30 of them in its first half. The
-# guides are therefore kept, as in the ECO recipe of the sign-off command's closing notes.
+# In the incremental mode, take the wires off the changed nets; every other net keeps its wires
+# and its guides. In pass-15 the incremental route of six changed nets met violations far from
+# those nets, mostly metal spacing on M1 and M2: with the other nets' guides set aside, 1,381
+# after the first pass and 1,351 halfway through the second; with them kept, 477 at 40% of the
+# first pass, where the other try had 483. flow/config.mk therefore sets the full mode, which
+# takes the wires off every net but the supplies and routes the block again from the guides.
+set incremental [expr {[env_var_exists_and_non_empty SLEW_INCREMENTAL] && $::env(SLEW_INCREMENTAL) == 1}]
 set changed_nets [eco_signal_nets_of $changed_insts]
-foreach net_name $changed_nets {
-  set wire [[$block findNet $net_name] getWire]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+  if {$incremental && [$net getName] ni $changed_nets} continue
+  set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
@@ -73,14 +77,22 @@ foreach net [$block getNets] {
   }
   lappend unrouted [$net getName]
 }
-puts "route_slew: [llength $changed_nets] changed nets, [llength $unrouted] nets to route: $unrouted"
+puts "route_slew: [llength $changed_nets] changed nets, [llength $unrouted] nets to route, [expr {$incremental ? {incremental} : {full}}] route"
 
-# Route in detail with the flow's own settings and a limit of 20 passes, stated on the call
-# since the router keeps the last limit that it was given. A pin without an access point
-# (DRT-1231, as in pass-14's incremental ECO route) takes the wires off its net, and the route
-# runs again, at most twice.
+# Route in detail with the flow's own settings. The pass limit is stated on every call, since the
+# router keeps the last limit that it was given: 20 in the incremental mode, else the flow's own
+# (64, the router's default, unless DETAILED_ROUTE_END_ITERATION is set). A pin without an
+# access point (DRT-1231, as in pass-14's incremental ECO route) takes the wires off its net,
+# and the route runs again, at most twice.
+set end_iteration 64
+if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
+  set end_iteration $::env(DETAILED_ROUTE_END_ITERATION)
+}
+if {$incremental} {
+  set end_iteration [expr {min(20, $end_iteration)}]
+}
 set drt_args [list -output_drc $reports/5_route_slew_drc.rpt -output_maze $results/maze_slew.log -verbose 1 \
-  -droute_end_iter 20]
+  -droute_end_iter $end_iteration]
 foreach {variable flag} {OR_SEED -or_seed OR_K -or_k VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer
   VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
   if {[env_var_exists_and_non_empty $variable]} {
@@ -112,7 +124,7 @@ for {set attempt 1} {1} {incr attempt} {
   puts "route_slew: [llength $stuck] pins without access points, their nets' wires taken off, routing again"
 }
 if {[detailed_route_num_drvs] > 0} {
-  error "route_slew: the incremental route left [detailed_route_num_drvs] violations"
+  error "route_slew: the detailed route left [detailed_route_num_drvs] violations"
 }
 if {![design_is_routed]} {
   error "route_slew: the detailed route left nets unrouted"
