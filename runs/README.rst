@@ -609,6 +609,15 @@ decided.
      - 0 after 8 passes (1 h 26 min on 14 threads); the ECO round's route did not finish
      - 86,758 cells and macros, 22,769.9 um2, 55.2% of the core after the global-route stage
      - `pass-14.rst`_
+   * - pass-15
+     - pass-14's build from its detailed route on: the ECO stage again with the settings of cf1a905 (``make route-eco`` at 0f8c0db, 2,491 hold buffers, full route), sign-off (SIGNOFF FAIL on one slew pin at SS, 0.3229 ns), then the slew step (``make route-slew``: two incremental tries stopped, then the full route at 4340f7f)
+     - +33.8 on the ECO route's extraction; +35.1 at sign-off of the ECO route (func, SS)
+     - 0
+     - +5.8 FF, +7.3 SS on the ECO route's extraction; +6.1 FF, +14.5 TT, +7.7 SS at sign-off of the ECO route
+     - 0
+     - the ECO route 0 after 6 passes (1 h 18 min on 14 threads); the deck passes
+     - 89,257 cells and macros, 22,952.8 um2, 55.6% of the core after the ECO stage
+     - `pass-15.rst`_
 
 .. _trial-synthesis.rst: trial-synthesis.rst
 .. _clock-tree.rst: clock-tree.rst
@@ -630,3 +639,4 @@ decided.
 .. _pass-11.rst: pass-11.rst
 .. _pass-13.rst: pass-13.rst
 .. _pass-14.rst: pass-14.rst
+.. _pass-15.rst: pass-15.rst

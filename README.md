@@ -8,35 +8,37 @@ The picture is the final layout of run pass-8, drawn by `make picture` (`flow/re
 
 ## Status
 
-Release 1.0 is commit 6d6a4c1. Run pass-8 built it from a clean clone of that commit with an empty build folder: `make signoff` end to end, then `signoff run --release` and `make views` in the same build (`runs/release-1.0.rst`, `runs/pass-8.rst`). The sign-off command gives **SIGNOFF PASS** in both its `--record` and its `--release` run. The block is nevertheless not signed off, because four of the project's own checks fail: the stage margin after the tree (+55.7 ps against +80), RC correlation (174 of the 500 worst endpoints beyond 30 ps, wire capacitance within 1.63%), the clock-path slew at seven tree buffer and gate pins (worst 85.0 ps against 60 ps), and the RC fit, which was made on an earlier route. The Liberty models' check also fails at SS on one figure, by 2.26 ps against a 2 ps tolerance. Each stands in `signoff/pending` with its figure and cause. The own checks pass the four-state simulation, the SLVT share, utilization, the release loop and the scan shift of all 16 chains. pass-8 repeats pass-7's databases, so the figures below are those of both runs.
+Release 1.0 is commit 6d6a4c1, built by run pass-8 from a clean clone with an empty build folder (`runs/release-1.0.rst`, `runs/pass-8.rst`). The sign-off command gave **SIGNOFF PASS** in its `--record` and `--release` runs, and four of the project's own checks failed (stage margin after the tree, RC correlation, clock-path slew, RC fit), as did the Liberty models' check at SS, by 2.26 ps against a 2 ps tolerance.
 
-Since the release, run pass-9 built commit 34ed18c with `make signoff` from a clean clone and an empty build folder (`runs/pass-9.rst`). The sign-off command fails it: **SIGNOFF FAIL** on data slew, 9 pins over 0.32 ns at SS (worst 0.469 ns), on write data nets that the ECO stage's route of the whole block, with 4,175 hold buffers, took about 2.5 times as long as the detailed route had. Release 1.0 (pass-8) therefore stays the last run that sign-off passes, and the table below keeps its figures. The ECO stage now checks the slew of the nets it changes on its own global route, and the global-route stage clones clock drivers whose nets are over the slew aim. Run pass-11 (`runs/pass-11.rst`) stopped in its global-route stage on an incremental route's overflow, which the stage now answers with a full route (commit d9de1b6); continued from its tree database, it passed the global-route stage and was stopped in its detailed route.
+The design has changed since the release: `hreadyout` and `hresp` are forced high and low while `hresetn` is low, and each synchronizer's stages are stitched consecutively in stage order. Its run is pass-15 (`runs/pass-15.rst`): `make signoff` from a clean clone of 406d65a with an empty build folder built the netlist, placement, tree, global route and detailed route (pass-14, `runs/pass-14.rst`), and the ECO stage and sign-off were then run again from that detailed route's saved database with the ECO settings of cf1a905 (`make route-eco`, a full route after 2,491 hold buffers, 0 violations). Sign-off of that route gave **SIGNOFF FAIL** on one pin: `_076965_/A` at 0.3229 ns of slew at SS, over 0.32 ns, on a net that the ECO stage's route moved but its round had not changed; every other check passed, with setup +35.1 ps at SS and hold +6.1 ps at FF. The flow now repairs such pins after the ECO stage (`flow/route_slew.tcl`, which routes the block again from its guides), and pass-15 records that step's run and the sign-off after it.
 
-A full run had grown to about 8.5 hours on this machine. Run pass-13 (`runs/pass-13.rst`), `make signoff` from a clean clone of 3850e36, advanced in its tree stage to cfb39dc before the global-route stage read the changed script, has the detailed routes on 14 threads, no measure-only route in the tree stage, the global-route stage's hold repair on placement estimates for the nets it changes (1 h 4 min for the stage against pass-11's 1 h 51 min) and the own checks side by side. It also has the one-hot slot copy in the scheduler (commit 2296830). Its placement stage gives +119.6 ps (0.4 ps short of +120), its tree stage +68.6 ps (short of +80, on the allocation path from the tracker's busy register to the scheduler ports' tails) and its global-route stage +64.6 ps with hold +4.7 ps at FF and overflow 0; its detailed route on 14 threads reached 0 violations after 8 passes in 3 h 9 min (first pass 34 minutes against pass-11's 1 h 20 min on 8 threads), with func setup +63.6 ps and hold -8.0 ps at FF on the extraction. Its ECO stage, which repairs hold to 12 ps (about 2,600 endpoints on that route, against about 110 under 5 ps) and then routes the whole block again, stopped in its hold round on an output port endpoint (`score_out[466]`, looked up as a cell pin; the round now buffers ports), so pass-13 has no sign-off figure. Run pass-14 (`runs/pass-14.rst`), `make signoff` from a clean clone of 406d65a, is the first with `hreadyout` and `hresp` forced by `hresetn` and the synchronizers stitched in stage order. It reached the ECO stage in 3 h 17 min (tree -0.4 ps, since its tree came out 130 ps later than pass-13's; global route +27.7 ps with overflow 0 and hold +5.0 ps at FF; detailed route 0 violations after 8 passes in 1 h 26 min, func setup +34.2 ps and hold -7.1 ps at FF on its extraction). Its ECO round of 814 hold buffers ran in the incremental mode and stopped on pins without an access point (DRT-1231) in all three of its tries, so pass-14 has no sign-off figure either, and the ECO stage routes the whole block again (config.mk, cf1a905). The outline is fixed: a 293.76 x 146.88 um die (43,147 um2) at 46.3% starting utilization (`flow/outline.mk`). The runs table in `runs/README.rst` has every run.
+No metal-only or RTL patch was made for the mend: it went through the new run, so no patch script stands in the tree. The runs table in `runs/README.rst` has every run. The outline is fixed: a 293.76 x 146.88 um die (43,147 um2) at 46.3% starting utilization (`flow/outline.mk`).
 
-| Target (specification) | Measured in pass-8 | From |
+The table gives pass-15's figures from the sign-off of its ECO route; the own checks have not run on pass-15, so their rows give pass-8's figures and say so.
+
+| Target (specification) | Measured | From |
 |---|---|---|
-| Setup WNS after placement at least +120 ps | +127.3 ps (func) | stage_margins check |
-| Setup WNS after CTS at least +80 ps | +55.7 ps (func): missed | stage_margins check |
-| Setup WNS after global route at least +40 ps | +51.5 ps (func) | stage_margins check |
+| Setup WNS after placement at least +120 ps | pass-15: not measured yet; pass-8: +127.3 ps (func) | stage_margins check |
+| Setup WNS after CTS at least +80 ps | -0.4 ps (func) at `u_fetch.ring_tail_q[4]`: missed | flow, tree stage |
+| Setup WNS after global route at least +40 ps | +27.7 ps (func): missed | flow, global-route stage |
 | Global route overflow | 0 | flow |
-| Detailed route | 0 violations after 8 passes; the ECO stage's route 0 after 8 passes, 1.051 m of wire | flow |
-| Setup at sign-off, both modes, SS, TT, FF | +54.8 ps func at SS | signoff slack |
-| Hold at sign-off, both modes, SS, TT, FF | +11.2 ps at SS, +7.5 ps at TT, +4.9 ps at FF | signoff slack |
-| Clock slew 60 ps, port skew 50 ps | 50.6 ps at TT; 42.8 ps at SS | signoff clocks |
-| Slew limit 0.32 ns, capacitance, fanout | 0 pins over (worst 0.313 ns at SS) | signoff electrical |
+| Detailed route | 0 violations after 8 passes; the ECO stage's route 0 after 6 passes, 1.055 m of wire | flow |
+| Setup at sign-off, both modes, SS, TT, FF | +35.1 ps func at SS | signoff slack |
+| Hold at sign-off, both modes, SS, TT, FF | +7.7 ps at SS, +14.5 ps at TT, +6.1 ps at FF | signoff slack |
+| Clock slew 60 ps, port skew 50 ps | 53.1 ps at TT; 41.9 ps at SS | signoff clocks |
+| Slew limit 0.32 ns, capacitance, fanout | 1 pin over at SS, 0.3229 ns at `_076965_/A`: missed; capacitance 16.6 fF of 23.04 fF at worst | signoff electrical |
 | Routing, DRC, LVS | 0 opens, 0 shorts, 0 deck violations (the kit has no LVS deck or antenna rules; see `runs/signoff.rst`) | signoff routing, drc, lvs |
-| Ingress rate one beat a cycle (1.0), sustained workload | 1 in pass-8; 1.0000 in the signoff bench of commit 16118cf | signoff bench |
-| Egress rate one beat a cycle (1.0), sustained workload | 1 in pass-8; 1.0000 in the signoff bench of commit 16118cf | signoff bench |
-| Egress rate once ports that drifted apart keep pace again | not recorded for pass-8; 0.9991 in the drift run of the signoff bench of commit 16118cf: missed | bench |
+| Ingress rate one beat a cycle (1.0), sustained workload | 1 | signoff bench |
+| Egress rate one beat a cycle (1.0), sustained workload | 1 | signoff bench |
+| Egress rate once ports that drifted apart keep pace again | 0.9991 in the drift run: missed | signoff bench |
 | Latency at most 7 cycles | 7 | signoff bench |
-| Starting utilization 46%, 2:1 outline | 46.32%, 293.76 x 146.88 um | utilization check |
-| SLVT at most 28% of cells | 1.50% | slvt_share check |
-| Static IR at most 2.5% per rail | 1.72% VDD, 2.28% VSS from the bump feed points | signoff ir |
-| Power | 110.6 mW at TT on the workload, 55.5 mW of it the SRAMs' stated figure (estimate) | signoff power |
-| Release loop, ack register to slot-free register in one cycle | one cycle, +223.1 ps slack | release_loop check |
-| RC correlation within 30 ps, wire capacitance within 5% | wire capacitance -1.63%; 174 of 500 endpoints beyond 30 ps (worst 80.1 ps): missed | rc_correlation check |
-| Clock-path slew 60 ps at every tree pin (own measure) | 7 of 14,863 pins over at SS, worst 85.0 ps at an SRAM clock repeater: missed | clock_slew check |
+| Starting utilization 46%, 2:1 outline | 46.32%, 293.76 x 146.88 um | flow/outline.mk |
+| SLVT at most 28% of cells | pass-15: not measured yet; pass-8: 1.50% | slvt_share check |
+| Static IR at most 2.5% per rail | 1.82% VDD, 1.95% VSS from the bump feed points | signoff ir |
+| Power | 112.5 mW at TT on the workload; the SRAMs' part rests on their stated figure (estimate) | signoff power |
+| Release loop, ack register to slot-free register in one cycle | pass-15: not measured yet; pass-8: one cycle, +223.1 ps slack | release_loop check |
+| RC correlation within 30 ps, wire capacitance within 5% | pass-15: not measured yet; pass-8: wire capacitance -1.63%, 174 of 500 endpoints beyond 30 ps (worst 80.1 ps): missed | rc_correlation check |
+| Clock-path slew 60 ps at every tree pin (own measure) | pass-15: worst of 12,704 clock network load pins 57.8 ps at SS on the ECO route's extraction (the flow's measure); the own check has not run | flow, ECO stage |
 
 ## Tools
 
@@ -90,9 +92,9 @@ make picture                  # the final layout's cells coloured by unit
 - Two clock gates take their enables from the R channel inputs (`u_fetch.u_ingress_gate` and `u_fetch.u_error_gate`), unlike the specification's rule that a gate's enable comes from a register or one gate after one. Timing meets, but the error gate's enable was the worst path after the tree in cts-8 (+63.2 ps), so registering the response ahead of it is the first RTL change that a report would justify.
 - The tree by region puts `core_clk`'s root beside its pin at the middle of the north edge and a trunk along the top of the band, so its mean arrival at SS is 541.8 ps in pass-8 against 486.8 ps for the old tree in pass-2n. The 5% derates on that latency cost paths between regions setup at SS and inputs hold at FF, and the west column's `score_in` stems held about 3,200 hold buffers in pass-5.
 - With the RC fit now absorbing routed length, the placement estimate is more pessimistic than before the fit. pass-5's placement meets the +120 ps margin (+125.7 ps, the scheduler's pointer checks) only since the R pins were spread, which moved the fetch ring pointer (+51.1 ps in pass-4) off the gap's west corner. Every input stem needs 20 to 40 ps of hold delay at FF against the mean clock arrival, so the west column holds about 3,200 hold buffers on the `score_in` stems, and their delay at SS limits the tree stage. In pass-11 the tree and global-route stages put in 8,231 hold buffers, mostly on input stems: at FF an input counts from the budgets' reference pin on the early side and its register captures on the late side, with no reconvergence credit for the 176 ps of trunk that both clock paths share, so a west-column score input needs about 60 ps of stem (`runs/pass-11.rst`).
-- The tree stage misses its +80 ps margin in pass-6, pass-7 and pass-8 on one path (+55.7 ps): the core reset synchronizer sits at the top of the west column, and the reset reaches egress port 7's clock gate enable about 270 um away, where the gate's clock arrives 222 ps before the synchronizer's. A trial that fixed the synchronizer at the foot of the centre gap during global placement (tree-r1) raised that path to +72.5 ps and left the tracker's clock gate enables at +65.2 ps, so the gate enables, whose clocks arrive above their registers' leaves, are the common limit; enables computed a cycle earlier in the RTL, or a registered copy of the reset for each region, are the candidates. The `hclk` logic moved into the band below the west column, and the core side of the register block stays at the column's top, whose square below the old corner still holds 61% after placement.
-- The ECO stage routes every net again from its guide, the clock nets included, so it costs about as long as the first detailed route (1 h 52 min at 8 threads in pass-7). Three faults stopped it on drt-6 and one on pass-6, and all four are fixed (`runs/eco.rst`, `runs/pass-7.rst`): the net-name and ECO stages extracted before writing, which took the router's patches off every wire; the detailed router laid tracks on every net's guide over the wires already there (1.66 million violations); the resizer's commands estimated every net again from placement, so the repair missed 48 of the extraction's 56 slew pins; and pass-6's round kept the clock wires without guides, and its route stalled at 1,177 violations. Each of the router's first three passes visits the whole block whatever the round's size, and both incremental rounds on drt-6 that reached the third pass stopped on the same scan enable pin without an access point (DRT-1231), not yet explained. The round repairs hold to 12 ps, since the new route took 4.1 ps of it at FF in pass-7, and that margin costs 2,503 hold buffers where 5 ps took 183. In pass-9 the detailed route left hold at -15.7 ps at FF, the round took 4,175 hold buffers, and its route of the whole block took write data nets below the macros about 2.5 times as long as before, to 0.469 ns of slew at SS, which sign-off fails: the round checked slew again only on placement estimates (`runs/pass-9.rst`). The round now checks the slew of every load pin of the nets it changed on its own global route and repairs them before its detailed route (probe eco-p9 on pass-9's build, `runs/eco.rst`: 14 pins over 272 ps, 0 after 12 cells); pass-11 is the first full run with that check, and the hold buffer count, which sets the route's length, is unchanged. The stage has an incremental mode that routes only a round's changed nets (`ECO_INCREMENTAL_NETS` in `flow/config.mk`), with a fall-back to the whole block when it leaves violations. It is off: in pass-14 a round of 1,676 nets stopped three times on DRT-1231, each time on a new pin beside the round's cells.
-- A full run takes about 8 hours on this machine, longer than the machine is kept running at a stretch, so no clean run since pass-9 has reached sign-off. pass-13 (`runs/pass-13.rst`) took 38 minutes to placement, 75 for the tree stage, 64 for the global-route stage and 3 h 9 min for its detailed route on 14 threads; the ECO stage then routes the whole block again, which takes about as long. A hold margin at the global-route stage that covers the detailed route's drop would cost about 9,500 buffers (trial grt-m20); the ECO stage's incremental mode failed in pass-14. On the machine of pass-14 the stages up to the ECO stage took 3 h 17 min, so a whole run with the full ECO route is estimated at 6 to 6.5 hours there, taking the ECO route as about 1.5 to 2 hours and the final stage, sign-off and own checks as about one hour.
+- The stage margins after the tree (+80 ps) and after the global route (+40 ps) are missed in pass-14, whose databases pass-15 carries: -0.4 ps after the tree and +27.7 ps after the global route, on the allocation path into `u_fetch.ring_tail_q` (`runs/pass-14.rst`). Its tree came out 130 ps later at SS than pass-13's (mean 728.7 ps against 598.2 ps), because the tree builder's latest register was 152.7 ps above its mean against 99.4 ps, and the balancing passes raise every branch to the latest; which branch came out late was not read. The two runs' netlists differ by two gates in the register block, and their placements and clock gate clones differ. pass-13 gave +68.6 ps after the tree, and pass-8 +55.7 ps, on the core reset synchronizer's path into a clock gate enable 270 um away. Clock gate enables computed a cycle earlier in the RTL, or a registered copy of the reset for each region, are the candidates for the older limit; a tree whose latest branch is bounded is needed for the new one.
+- The ECO stage repairs hold to 12 ps on the detailed route's extraction and then routes every net again from its guide, the clock nets included, which takes about as long as the first detailed route (1 h 18 min on 14 threads in pass-15, for 2,491 hold buffers). The faults that stopped it earlier are fixed and recorded in `runs/eco.rst`, `runs/pass-7.rst` and `runs/pass-9.rst`. It checks slew only on the nets that its round changes, so its route of the whole block can push an unchanged net over the limit, as it did in pass-15 (one pin at 0.3229 ns); `flow/route_slew.tcl` now repairs such pins after it, and then routes the block again too. Neither step can route only the changed nets: in pass-14 the ECO stage's incremental mode (`ECO_INCREMENTAL_NETS`) stopped three times on pins without an access point (DRT-1231), and in pass-15 the slew step's incremental route of six nets met about 1,400 router violations far from them in its first pass, whether the other nets' guides were set aside or kept. Why the router finds violations on a route that it left clean, and that the deck passes, was not found; both modes are off (`flow/config.mk`).
+- A full run is long for the machine's sessions. On the machine of pass-14 and pass-15 the stages up to the ECO stage took 3 h 17 min, the ECO stage 1 h 32 min, the slew step's route of the whole block about as long when it has a pin to repair, and the final stage and sign-off 55 minutes, about 7.5 hours in all, before the own checks. A hold margin at the global-route stage that covers the detailed route's drop would cost about 9,500 buffers (trial grt-m20).
 - drt-6's GDS lacked 15 M2 pieces of its database, because KLayout's DEF reader joins a route's 3 nm end segment into the segment before it and loses the extension at the joint. The final stage therefore writes those segments as paths of their own in the DEF (`flow/final_def_stubs.tcl`), which restored all 15 in a GDS streamed from so6's DEF. On pass-7's route it found no such segment.
 - In pass-9 three pins of the clock tree exceed the 60 ps clock-path slew limit at SS (worst 104.0 ps at the end of a long-wire repeater's 100 um net along the macro row, and bank 1's read-clock net), on the two nets that the global-route stage's new driver clones mend on the estimate (trial clone-p9, not routed in detail). Seven pins exceed it at SS in pass-8 (the own clock_slew check, worst 85.0 ps at bank 3's SRAM clock repeater), although every register clock pin is under it (50.6 ps). Every driver concerned is already a BUFx24. The SRAM repeater's pin came from the lead trim, which the flow now does on the channel side. Two band nets detour to 1.5 and 1.9 times their estimated length, and a west-column net drives 14 leaf buffers; a buffer level on them would move whole groups of registers, port 4's clock gate among them, about 25 ps. The ECO stage cannot see these pins, because the timer's slew report leaves out the `-clock_path` limit (`runs/clock-slew.rst`).
 - The Liberty model's rising clock-to-output of `egress3_data[17]` at SS is 2.26 ps faster than the block's own timing on the extracted route, over the 2 ps tolerance of `make check-views`. The gap follows the port net's wire resistance times the outside load (582 ohm and 10 fF there, 281 ohm and 4 fF with 0.5 ps on `score_out[100]`), as if the model placed the outside load at the driver; that reading rests on these two ports only.
