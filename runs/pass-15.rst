@@ -41,8 +41,8 @@ commit named below before the step that reads it.
    * - ``make route-slew``, full route
      - 4340f7f
      - 18:01
-     - not finished when this record was first written
-     - -
+     - 1 h 21 min 44 s
+     - 0 violations after 9 passes, 0 pins over the slew limit
 
 The ECO stage
 -------------
@@ -117,5 +117,20 @@ deck and sign-off's routing check passed that route.
 
 The step then routed every net again from its guide (4340f7f,
 ``SLEW_INCREMENTAL = 0``), as the ECO stage does. Its first two passes ended at 32,891 and 7,328
-violations. The rest of this record follows when the step and the sign-off
-after it have finished.
+violations; all nine were 32,891, 7,328, 6,119, 193, 5, 3, 1, 1 and 0, in
+1 h 14 min on 14 threads (peak 40.7 GB), 1.0549 m of wire. On the new
+extraction::
+
+   5_2_route_slew: func setup WNS 33.0 ps, TNS 0.0 ps at the slow corner; hold WNS 7.5 ps at the fast corner, 9.8 ps at the slow, TNS 0.0 ps
+   5_2_route_slew: 89258 cells and macros, 22953.0 um2, 55.6% of the core
+   route_slew: 0 pins over the slew limit on the new extraction
+
+The route of the whole block moved hold at FF from +5.8 ps to +7.5 ps without
+a new hold buffer.
+
+Global-route congestion
+-----------------------
+
+``congestion-pass14.png`` is the congestion map of the global route that
+pass-15 carries (pass-14's, drawn by ``flow/grt_map.tcl``): overflow 0, the
+SRAMs drawn as blocked, and no hot spot between them or in the band below.
