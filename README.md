@@ -4,7 +4,7 @@
 
 ![Placed cells by unit](runs/units.png)
 
-The picture is the final layout of run pass-8, drawn by `make picture` (`flow/reports/unit_picture.py`): the eight SRAMs along the north edge, the score pipe in the west and east columns, fetch, tracker and scheduler in and below the centre gap, the AHB block's registers below the west column, and the bank read registers and egress ports along the south. Cells named by synthesis carry no unit, so each takes the unit of most of its neighbours; clock tree and repair buffers are grey. The routed metal of the same run is in `runs/layout.png`.
+The picture is the final layout of run pass-15, drawn by `make picture` (`flow/reports/unit_picture.py`): the eight SRAMs along the north edge, the score pipe in the west and east columns, fetch, tracker and scheduler in and below the centre gap, the AHB block's registers below the west column, and the bank read registers and egress ports along the south. Cells named by synthesis carry no unit, so each takes the unit of most of its neighbours; clock tree and repair buffers are grey. The routed metal of the same run is in `runs/layout.png`.
 
 ## Status
 
