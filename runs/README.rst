@@ -610,12 +610,12 @@ decided.
      - 86,758 cells and macros, 22,769.9 um2, 55.2% of the core after the global-route stage
      - `pass-14.rst`_
    * - pass-15
-     - pass-14's build from its detailed route on: the ECO stage again with the settings of cf1a905 (``make route-eco`` at 0f8c0db, 2,491 hold buffers, full route), sign-off (SIGNOFF FAIL on one slew pin at SS, 0.3229 ns), then the slew step (``make route-slew``: two incremental tries stopped, then the full route at 4340f7f)
-     - +33.8 on the ECO route's extraction; +35.1 at sign-off of the ECO route (func, SS)
+     - pass-14's build from its detailed route on: the ECO stage again with the settings of cf1a905 (``make route-eco`` at 0f8c0db, 2,491 hold buffers, full route), sign-off (SIGNOFF FAIL on one slew pin at SS, 0.3229 ns), then the slew step (``make route-slew``: two incremental tries stopped, then the full route at 4340f7f) and ``make signoff``: SIGNOFF PASS
+     - +33.8 on the ECO route's extraction; +35.1 at sign-off of the ECO route; +33.0 on the slew step's extraction; +33.2 at the final sign-off (func, SS)
      - 0
-     - +5.8 FF, +7.3 SS on the ECO route's extraction; +6.1 FF, +14.5 TT, +7.7 SS at sign-off of the ECO route
+     - +5.8 FF on the ECO route's extraction, +6.1 FF at its sign-off; +7.7 FF, +14.2 TT, +10.2 SS at the final sign-off
      - 0
-     - the ECO route 0 after 6 passes (1 h 18 min on 14 threads); the deck passes
+     - the ECO route 0 after 6 passes (1 h 18 min on 14 threads); the slew step's route 0 after 9 passes (1 h 14 min); the deck passes
      - 89,257 cells and macros, 22,952.8 um2, 55.6% of the core after the ECO stage
      - `pass-15.rst`_
 

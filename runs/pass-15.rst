@@ -43,6 +43,11 @@ commit named below before the step that reads it.
      - 18:01
      - 1 h 21 min 44 s
      - 0 violations after 9 passes, 0 pins over the slew limit
+   * - ``make signoff``: final stage, sign-off, own checks
+     - 4340f7f
+     - 19:23
+     - sign-off ended at 20:19
+     - SIGNOFF PASS
 
 The ECO stage
 -------------
@@ -127,6 +132,28 @@ extraction::
 
 The route of the whole block moved hold at FF from +5.8 ps to +7.5 ps without
 a new hold buffer.
+
+Final sign-off
+--------------
+
+``signoff run --record``, called by ``make signoff`` on the slew step's
+route: **SIGNOFF PASS**, 27 checks passed; lock, frozen, antenna, rebuilt,
+levels, faults and record are not applicable to this run. Its figures
+(``signoff.csv``, ``worst-paths.txt``):
+
+* setup +33.2 ps func at SS (``u_tracker.slot_busy[0]`` to
+  ``u_sched.g_port[0].u_port.tail_q[2]``, the allocation path), +193.3 ps at
+  TT, +259.7 ps at FF;
+* hold +10.2 ps at SS, +14.2 ps at TT, +7.7 ps at FF (the same shift path into
+  ``u_score.stage_2_q[3]`` SI as before the slew step);
+* clock slew 53.6 ps at TT; port skew 40.8 ps on core_clk at SS;
+* data slew: 0 pins over, worst 0.314 ns at SS at ``place23780/A``, 6 ps under
+  the limit; capacitance worst 16.3 fF of 23.04 fF;
+* IR 1.82% VDD, 1.95% VSS; power 112.5 mW at TT on the workload;
+* routing 0 opens and 0 shorts on 91,024 nets, the deck on 90 of 450 windows
+  0 judged markers, lvs, equiv, gatesim, crossings 11 of 11, bench (ingress
+  and egress 1, drift egress 0.9991 against its bar of 0.99, latency 7),
+  coverage and mutants (the two survivors listed in the README) pass.
 
 Global-route congestion
 -----------------------

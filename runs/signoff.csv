@@ -8,17 +8,17 @@ kv_page_gather,bench_latency_cycles,7
 kv_page_gather,bench_stored_page_beats_per_cycle,1
 kv_page_gather,bench_traffic_end_ns,13046.5
 kv_page_gather,bench_traffic_start_ns,240.5
-kv_page_gather,cell_area_um2,11364
+kv_page_gather,cell_area_um2,11717.1
 kv_page_gather,core_area_um2,41262.6
 kv_page_gather,die_area_um2,43147.5
 kv_page_gather,die_aspect_ratio,2
 kv_page_gather,excepted_endpoints,232
 kv_page_gather,exceptions,12
-kv_page_gather,hold_slack_ns,0.004858
+kv_page_gather,hold_slack_ns,0.00775
 kv_page_gather,max_delays_ns,13.5
 kv_page_gather,period_ns,1
-kv_page_gather,power_mw,110.623
-kv_page_gather,setup_slack_ns,0.054827
-kv_page_gather,synth_cells,66394
-kv_page_gather,timed_endpoints,48698
-kv_page_gather,wire_length_um,1.05091e+06
+kv_page_gather,power_mw,112.478
+kv_page_gather,setup_slack_ns,0.033233
+kv_page_gather,synth_cells,66373
+kv_page_gather,timed_endpoints,49214
+kv_page_gather,wire_length_um,1.05494e+06

@@ -10,11 +10,11 @@ The picture is the final layout of run pass-15, drawn by `make picture` (`flow/r
 
 Release 1.0 is commit 6d6a4c1, built by run pass-8 from a clean clone with an empty build folder (`runs/release-1.0.rst`, `runs/pass-8.rst`). The sign-off command gave **SIGNOFF PASS** in its `--record` and `--release` runs, and four of the project's own checks failed (stage margin after the tree, RC correlation, clock-path slew, RC fit), as did the Liberty models' check at SS, by 2.26 ps against a 2 ps tolerance.
 
-The design has changed since the release: `hreadyout` and `hresp` are forced high and low while `hresetn` is low, and each synchronizer's stages are stitched consecutively in stage order. Its run is pass-15 (`runs/pass-15.rst`): `make signoff` from a clean clone of 406d65a with an empty build folder built the netlist, placement, tree, global route and detailed route (pass-14, `runs/pass-14.rst`), and the ECO stage and sign-off were then run again from that detailed route's saved database with the ECO settings of cf1a905 (`make route-eco`, a full route after 2,491 hold buffers, 0 violations). Sign-off of that route gave **SIGNOFF FAIL** on one pin: `_076965_/A` at 0.3229 ns of slew at SS, over 0.32 ns, on a net that the ECO stage's route moved but its round had not changed; every other check passed, with setup +35.1 ps at SS and hold +6.1 ps at FF. The flow now repairs such pins after the ECO stage (`flow/route_slew.tcl`, which routes the block again from its guides), and pass-15 records that step's run and the sign-off after it.
+The design has changed since the release: `hreadyout` and `hresp` are forced high and low while `hresetn` is low, and each synchronizer's stages are stitched consecutively in stage order. Its run is pass-15 (`runs/pass-15.rst`): `make signoff` from a clean clone of 406d65a with an empty build folder built the netlist, placement, tree, global route and detailed route (pass-14, `runs/pass-14.rst`), and the ECO stage and sign-off were then run again from that detailed route's saved database with the ECO settings of cf1a905 (`make route-eco`, a full route after 2,491 hold buffers, 0 violations). Sign-off of that route gave **SIGNOFF FAIL** on one pin: `_076965_/A` at 0.3229 ns of slew at SS, over 0.32 ns, on a net that the ECO stage's route moved but its round had not changed; every other check passed, with setup +35.1 ps at SS and hold +6.1 ps at FF. The flow now repairs such pins after the ECO stage (`flow/route_slew.tcl`, commit 4340f7f): in pass-15 it put one repeater on that net, made its flop SDFHx2 and routed the block again from its guides (0 violations after 9 passes). Sign-off of that route, `signoff run --record` from `make signoff` at 4340f7f, gives **SIGNOFF PASS**: 27 checks pass, with setup +33.2 ps at SS, hold +7.7 ps at FF, the worst data slew 0.314 ns at SS against 0.32 ns, and 112.5 mW. Its figures are in `runs/signoff.csv` and its worst paths in `runs/worst-paths.txt`.
 
 No metal-only or RTL patch was made for the mend: it went through the new run, so no patch script stands in the tree. The runs table in `runs/README.rst` has every run. The outline is fixed: a 293.76 x 146.88 um die (43,147 um2) at 46.3% starting utilization (`flow/outline.mk`).
 
-The table gives pass-15's figures from the sign-off of its ECO route; the own checks have not run on pass-15, so their rows give pass-8's figures and say so.
+The table gives pass-15's figures from its final sign-off (after the slew step). Rows of the own checks that had not run on pass-15 when this table was written give pass-8's figures and say so.
 
 | Target (specification) | Measured | From |
 |---|---|---|
@@ -22,11 +22,11 @@ The table gives pass-15's figures from the sign-off of its ECO route; the own ch
 | Setup WNS after CTS at least +80 ps | -0.4 ps (func) at `u_fetch.ring_tail_q[4]`: missed | flow, tree stage |
 | Setup WNS after global route at least +40 ps | +27.7 ps (func): missed | flow, global-route stage |
 | Global route overflow | 0 | flow |
-| Detailed route | 0 violations after 8 passes; the ECO stage's route 0 after 6 passes, 1.055 m of wire | flow |
-| Setup at sign-off, both modes, SS, TT, FF | +35.1 ps func at SS | signoff slack |
-| Hold at sign-off, both modes, SS, TT, FF | +7.7 ps at SS, +14.5 ps at TT, +6.1 ps at FF | signoff slack |
-| Clock slew 60 ps, port skew 50 ps | 53.1 ps at TT; 41.9 ps at SS | signoff clocks |
-| Slew limit 0.32 ns, capacitance, fanout | 1 pin over at SS, 0.3229 ns at `_076965_/A`: missed; capacitance 16.6 fF of 23.04 fF at worst | signoff electrical |
+| Detailed route | 0 violations after 8 passes; the ECO stage's route 0 after 6 passes; the slew step's route 0 after 9 passes, 1.055 m of wire | flow |
+| Setup at sign-off, both modes, SS, TT, FF | +33.2 ps func at SS (`u_tracker.slot_busy[0]` to a scheduler port's tail register) | signoff slack |
+| Hold at sign-off, both modes, SS, TT, FF | +10.2 ps at SS, +14.2 ps at TT, +7.7 ps at FF | signoff slack |
+| Clock slew 60 ps, port skew 50 ps | 53.6 ps at TT; 40.8 ps at SS | signoff clocks |
+| Slew limit 0.32 ns, capacitance, fanout | 0 pins over (worst 0.314 ns at SS); capacitance 16.3 fF of 23.04 fF at worst; neither Liberty nor the SDC limits fanout | signoff electrical |
 | Routing, DRC, LVS | 0 opens, 0 shorts, 0 deck violations (the kit has no LVS deck or antenna rules; see `runs/signoff.rst`) | signoff routing, drc, lvs |
 | Ingress rate one beat a cycle (1.0), sustained workload | 1 | signoff bench |
 | Egress rate one beat a cycle (1.0), sustained workload | 1 | signoff bench |
