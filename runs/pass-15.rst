@@ -46,8 +46,8 @@ commit named below before the step that reads it.
    * - ``make signoff``: final stage, sign-off, own checks
      - 4340f7f
      - 19:23
-     - sign-off ended at 20:19
-     - SIGNOFF PASS
+     - 1 h 1 min 30 s
+     - SIGNOFF PASS; own checks: 6 pass, 3 fail (status 2)
 
 The ECO stage
 -------------
@@ -154,6 +154,29 @@ levels, faults and record are not applicable to this run. Its figures
   0 judged markers, lvs, equiv, gatesim, crossings 11 of 11, bench (ingress
   and egress 1, drift egress 0.9991 against its bar of 0.99, latency 7),
   coverage and mutants (the two survivors listed in the README) pass.
+
+Own checks
+----------
+
+``make signoff`` ran the own checks beside the sign-off command and ended with
+status 2, because three of them fail:
+
+* stage_margins FAIL: placement +75.2 ps, tree -0.4 ps, global route
+  +27.7 ps, all at ``u_fetch.ring_tail_q[4]`` D (the allocation path),
+  against +120, +80 and +40 ps; pass-13's placement gave +119.6 ps on the
+  same path, and why pass-14's placement lost 44 ps there was not read;
+* rc_correlation FAIL: 60 of the 500 worst endpoints differ by more than
+  30 ps between the placement estimate and the extraction (worst 52.9 ps);
+  wire capacitance +0.43%;
+* rc_fit FAIL: a refit on this route differs from ``flow/rc_fit.tcl`` in
+  clock h_resistance by 5.6% and clock v_resistance by 6.8%;
+* clock_slew PASS: 0 of 15,109 clock pins over 60 ps in both modes, worst
+  58.3 ps at SS at ``g_bank[1].u_bank.u_read_gate.u_icg/CLK``;
+* release_loop PASS (+234.7 ps), scan_shift PASS (16 chains on
+  ``6_final.v``), slvt_share PASS (1.91%), utilization PASS (46.45% at the
+  start, 56.09% final), xstate PASS (22,308 samples, none unknown).
+
+``make views`` and ``make check-views`` were not run on pass-15.
 
 Global-route congestion
 -----------------------

@@ -14,13 +14,13 @@ The design has changed since the release: `hreadyout` and `hresp` are forced hig
 
 No metal-only or RTL patch was made for the mend: it went through the new run, so no patch script stands in the tree. The runs table in `runs/README.rst` has every run. The outline is fixed: a 293.76 x 146.88 um die (43,147 um2) at 46.3% starting utilization (`flow/outline.mk`).
 
-The table gives pass-15's figures from its final sign-off (after the slew step). Rows of the own checks that had not run on pass-15 when this table was written give pass-8's figures and say so.
+The table gives pass-15's figures from its final sign-off (after the slew step) and from the own checks that `make signoff` ran beside it. Six own checks pass (four-state simulation, SLVT share, utilization, release loop, the scan shift of all 16 chains, and the clock-path slew, which failed in pass-8); three fail, each with its row in `signoff/pending`: the stage margins, RC correlation and the RC fit. The Liberty models' check (`make check-views`) was not run on pass-15.
 
 | Target (specification) | Measured | From |
 |---|---|---|
-| Setup WNS after placement at least +120 ps | pass-15: not measured yet; pass-8: +127.3 ps (func) | stage_margins check |
-| Setup WNS after CTS at least +80 ps | -0.4 ps (func) at `u_fetch.ring_tail_q[4]`: missed | flow, tree stage |
-| Setup WNS after global route at least +40 ps | +27.7 ps (func): missed | flow, global-route stage |
+| Setup WNS after placement at least +120 ps | +75.2 ps (func) at `u_fetch.ring_tail_q[4]`: missed | stage_margins check |
+| Setup WNS after CTS at least +80 ps | -0.4 ps (func) at `u_fetch.ring_tail_q[4]`: missed | stage_margins check |
+| Setup WNS after global route at least +40 ps | +27.7 ps (func): missed | stage_margins check |
 | Global route overflow | 0 | flow |
 | Detailed route | 0 violations after 8 passes; the ECO stage's route 0 after 6 passes; the slew step's route 0 after 9 passes, 1.055 m of wire | flow |
 | Setup at sign-off, both modes, SS, TT, FF | +33.2 ps func at SS (`u_tracker.slot_busy[0]` to a scheduler port's tail register) | signoff slack |
@@ -32,13 +32,13 @@ The table gives pass-15's figures from its final sign-off (after the slew step).
 | Egress rate one beat a cycle (1.0), sustained workload | 1 | signoff bench |
 | Egress rate once ports that drifted apart keep pace again | 0.9991 in the drift run: missed | signoff bench |
 | Latency at most 7 cycles | 7 | signoff bench |
-| Starting utilization 46%, 2:1 outline | 46.32%, 293.76 x 146.88 um | flow/outline.mk |
-| SLVT at most 28% of cells | pass-15: not measured yet; pass-8: 1.50% | slvt_share check |
+| Starting utilization 46%, 2:1 outline | 46.45%, 293.76 x 146.88 um | utilization check |
+| SLVT at most 28% of cells | 1.91% (1,707 of 89,250 cells) | slvt_share check |
 | Static IR at most 2.5% per rail | 1.82% VDD, 1.95% VSS from the bump feed points | signoff ir |
 | Power | 112.5 mW at TT on the workload; the SRAMs' part rests on their stated figure (estimate) | signoff power |
-| Release loop, ack register to slot-free register in one cycle | pass-15: not measured yet; pass-8: one cycle, +223.1 ps slack | release_loop check |
-| RC correlation within 30 ps, wire capacitance within 5% | pass-15: not measured yet; pass-8: wire capacitance -1.63%, 174 of 500 endpoints beyond 30 ps (worst 80.1 ps): missed | rc_correlation check |
-| Clock-path slew 60 ps at every tree pin (own measure) | pass-15: worst of 12,704 clock network load pins 57.8 ps at SS on the ECO route's extraction (the flow's measure); the own check has not run | flow, ECO stage |
+| Release loop, ack register to slot-free register in one cycle | one cycle, +234.7 ps slack | release_loop check |
+| RC correlation within 30 ps, wire capacitance within 5% | wire capacitance +0.43%; 60 of 500 endpoints beyond 30 ps (worst 52.9 ps): missed | rc_correlation check |
+| Clock-path slew 60 ps at every tree pin (own measure) | 0 of 15,109 pins over in both modes, worst 58.3 ps at SS (bank 1's read clock gate) | clock_slew check |
 
 ## Tools
 
@@ -92,7 +92,7 @@ make picture                  # the final layout's cells coloured by unit
 - Two clock gates take their enables from the R channel inputs (`u_fetch.u_ingress_gate` and `u_fetch.u_error_gate`), unlike the specification's rule that a gate's enable comes from a register or one gate after one. Timing meets, but the error gate's enable was the worst path after the tree in cts-8 (+63.2 ps), so registering the response ahead of it is the first RTL change that a report would justify.
 - The tree by region puts `core_clk`'s root beside its pin at the middle of the north edge and a trunk along the top of the band, so its mean arrival at SS is 541.8 ps in pass-8 against 486.8 ps for the old tree in pass-2n. The 5% derates on that latency cost paths between regions setup at SS and inputs hold at FF, and the west column's `score_in` stems held about 3,200 hold buffers in pass-5.
 - With the RC fit now absorbing routed length, the placement estimate is more pessimistic than before the fit. pass-5's placement meets the +120 ps margin (+125.7 ps, the scheduler's pointer checks) only since the R pins were spread, which moved the fetch ring pointer (+51.1 ps in pass-4) off the gap's west corner. Every input stem needs 20 to 40 ps of hold delay at FF against the mean clock arrival, so the west column holds about 3,200 hold buffers on the `score_in` stems, and their delay at SS limits the tree stage. In pass-11 the tree and global-route stages put in 8,231 hold buffers, mostly on input stems: at FF an input counts from the budgets' reference pin on the early side and its register captures on the late side, with no reconvergence credit for the 176 ps of trunk that both clock paths share, so a west-column score input needs about 60 ps of stem (`runs/pass-11.rst`).
-- The stage margins after the tree (+80 ps) and after the global route (+40 ps) are missed in pass-14, whose databases pass-15 carries: -0.4 ps after the tree and +27.7 ps after the global route, on the allocation path into `u_fetch.ring_tail_q` (`runs/pass-14.rst`). Its tree came out 130 ps later at SS than pass-13's (mean 728.7 ps against 598.2 ps), because the tree builder's latest register was 152.7 ps above its mean against 99.4 ps, and the balancing passes raise every branch to the latest; which branch came out late was not read. The two runs' netlists differ by two gates in the register block, and their placements and clock gate clones differ. pass-13 gave +68.6 ps after the tree, and pass-8 +55.7 ps, on the core reset synchronizer's path into a clock gate enable 270 um away. Clock gate enables computed a cycle earlier in the RTL, or a registered copy of the reset for each region, are the candidates for the older limit; a tree whose latest branch is bounded is needed for the new one.
+- The stage margins after placement (+120 ps), the tree (+80 ps) and the global route (+40 ps) are missed in pass-14's databases, which pass-15 carries: +75.2 ps, -0.4 ps and +27.7 ps, all on the allocation path into `u_fetch.ring_tail_q` (the stage_margins check of pass-15; pass-13's placement gave +119.6 ps on the same path). Why pass-14's placement lost 44 ps on it was not read. Its tree came out 130 ps later at SS than pass-13's (mean 728.7 ps against 598.2 ps), because the tree builder's latest register was 152.7 ps above its mean against 99.4 ps, and the balancing passes raise every branch to the latest; which branch came out late was not read. The two runs' netlists differ by two gates in the register block, and their placements and clock gate clones differ. pass-13 gave +68.6 ps after the tree, and pass-8 +55.7 ps, on the core reset synchronizer's path into a clock gate enable 270 um away. Clock gate enables computed a cycle earlier in the RTL, or a registered copy of the reset for each region, are the candidates for the older limit; a tree whose latest branch is bounded is needed for the new one.
 - The ECO stage repairs hold to 12 ps on the detailed route's extraction and then routes every net again from its guide, the clock nets included, which takes about as long as the first detailed route (1 h 18 min on 14 threads in pass-15, for 2,491 hold buffers). The faults that stopped it earlier are fixed and recorded in `runs/eco.rst`, `runs/pass-7.rst` and `runs/pass-9.rst`. It checks slew only on the nets that its round changes, so its route of the whole block can push an unchanged net over the limit, as it did in pass-15 (one pin at 0.3229 ns); `flow/route_slew.tcl` now repairs such pins after it, and then routes the block again too. Neither step can route only the changed nets: in pass-14 the ECO stage's incremental mode (`ECO_INCREMENTAL_NETS`) stopped three times on pins without an access point (DRT-1231), and in pass-15 the slew step's incremental route of six nets met about 1,400 router violations far from them in its first pass, whether the other nets' guides were set aside or kept. Why the router finds violations on a route that it left clean, and that the deck passes, was not found; both modes are off (`flow/config.mk`).
 - A full run is long for the machine's sessions. On the machine of pass-14 and pass-15 the stages up to the ECO stage took 3 h 17 min, the ECO stage 1 h 32 min, the slew step's route of the whole block about as long when it has a pin to repair, and the final stage and sign-off 55 minutes, about 7.5 hours in all, before the own checks. A hold margin at the global-route stage that covers the detailed route's drop would cost about 9,500 buffers (trial grt-m20).
 - drt-6's GDS lacked 15 M2 pieces of its database, because KLayout's DEF reader joins a route's 3 nm end segment into the segment before it and loses the extension at the joint. The final stage therefore writes those segments as paths of their own in the DEF (`flow/final_def_stubs.tcl`), which restored all 15 in a GDS streamed from so6's DEF. On pass-7's route it found no such segment.
