@@ -94,7 +94,7 @@ make picture                  # the final layout's cells coloured by unit
 - With the RC fit now absorbing routed length, the placement estimate is more pessimistic than before the fit. pass-5's placement meets the +120 ps margin (+125.7 ps, the scheduler's pointer checks) only since the R pins were spread, which moved the fetch ring pointer (+51.1 ps in pass-4) off the gap's west corner. Every input stem needs 20 to 40 ps of hold delay at FF against the mean clock arrival, so the west column holds about 3,200 hold buffers on the `score_in` stems, and their delay at SS limits the tree stage. In pass-11 the tree and global-route stages put in 8,231 hold buffers, mostly on input stems: at FF an input counts from the budgets' reference pin on the early side and its register captures on the late side, with no reconvergence credit for the 176 ps of trunk that both clock paths share, so a west-column score input needs about 60 ps of stem (`runs/pass-11.rst`).
 - The stage margins after placement (+120 ps), the tree (+80 ps) and the global route (+40 ps) are missed in pass-14's databases, which pass-15 carries: +75.2 ps, -0.4 ps and +27.7 ps, all on the allocation path into `u_fetch.ring_tail_q` (the stage_margins check of pass-15; pass-13's placement gave +119.6 ps on the same path). Why pass-14's placement lost 44 ps on it was not read. Its tree came out 130 ps later at SS than pass-13's (mean 728.7 ps against 598.2 ps), because the tree builder's latest register was 152.7 ps above its mean against 99.4 ps, and the balancing passes raise every branch to the latest; which branch came out late was not read. The two runs' netlists differ by two gates in the register block, and their placements and clock gate clones differ. pass-13 gave +68.6 ps after the tree, and pass-8 +55.7 ps, on the core reset synchronizer's path into a clock gate enable 270 um away. Clock gate enables computed a cycle earlier in the RTL, or a registered copy of the reset for each region, are the candidates for the older limit; a tree whose latest branch is bounded is needed for the new one.
 - The ECO stage repairs hold to 12 ps on the detailed route's extraction and then routes every net again from its guide, the clock nets included, which takes about as long as the first detailed route (1 h 18 min on 14 threads in pass-15, for 2,491 hold buffers). The faults that stopped it earlier are fixed and recorded in `runs/eco.rst`, `runs/pass-7.rst` and `runs/pass-9.rst`. It checks slew only on the nets that its round changes, so its route of the whole block can push an unchanged net over the limit, as it did in pass-15 (one pin at 0.3229 ns); `flow/route_slew.tcl` now repairs such pins after it, and then routes the block again too. Neither step can route only the changed nets: in pass-14 the ECO stage's incremental mode (`ECO_INCREMENTAL_NETS`) stopped three times on pins without an access point (DRT-1231), and in pass-15 the slew step's incremental route of six nets met about 1,400 router violations far from them in its first pass, whether the other nets' guides were set aside or kept. Why the router finds violations on a route that it left clean, and that the deck passes, was not found; both modes are off (`flow/config.mk`).
-- A full run is long for the machine's sessions. On the machine of pass-14 and pass-15 the stages up to the ECO stage took 3 h 17 min, the ECO stage 1 h 32 min, the slew step's route of the whole block about as long when it has a pin to repair, and the final stage and sign-off 55 minutes, about 7.5 hours in all, before the own checks. A hold margin at the global-route stage that covers the detailed route's drop would cost about 9,500 buffers (trial grt-m20).
+- A full run is long. On the machine of pass-14 and pass-15 the stages up to the ECO stage took 3 h 17 min, the ECO stage 1 h 32 min, the slew step's route of the whole block about as long when it has a pin to repair, and the final stage with sign-off and the own checks about one hour, about 7.5 hours in all. A hold margin at the global-route stage that covers the detailed route's drop would cost about 9,500 buffers (trial grt-m20).
 - drt-6's GDS lacked 15 M2 pieces of its database, because KLayout's DEF reader joins a route's 3 nm end segment into the segment before it and loses the extension at the joint. The final stage therefore writes those segments as paths of their own in the DEF (`flow/final_def_stubs.tcl`), which restored all 15 in a GDS streamed from so6's DEF. On pass-7's route it found no such segment.
 - In pass-9 three pins of the clock tree exceed the 60 ps clock-path slew limit at SS (worst 104.0 ps at the end of a long-wire repeater's 100 um net along the macro row, and bank 1's read-clock net), on the two nets that the global-route stage's new driver clones mend on the estimate (trial clone-p9, not routed in detail). Seven pins exceed it at SS in pass-8 (the own clock_slew check, worst 85.0 ps at bank 3's SRAM clock repeater), although every register clock pin is under it (50.6 ps). Every driver concerned is already a BUFx24. The SRAM repeater's pin came from the lead trim, which the flow now does on the channel side. Two band nets detour to 1.5 and 1.9 times their estimated length, and a west-column net drives 14 leaf buffers; a buffer level on them would move whole groups of registers, port 4's clock gate among them, about 25 ps. The ECO stage cannot see these pins, because the timer's slew report leaves out the `-clock_path` limit (`runs/clock-slew.rst`).
 - The Liberty model's rising clock-to-output of `egress3_data[17]` at SS is 2.26 ps faster than the block's own timing on the extracted route, over the 2 ps tolerance of `make check-views`. The gap follows the port net's wire resistance times the outside load (582 ohm and 10 fF there, 281 ohm and 4 fF with 0.5 ps on `score_out[100]`), as if the model placed the outside load at the driver; that reading rests on these two ports only.
