@@ -288,9 +288,9 @@ edge.
      - Slot that the tile releases.
 
 Every egress output comes from a register. While ``egress<p>_valid`` is low,
-the other outputs of port p hold the values of the last beat sent. From the
-first ``core_clk`` edge at which ``core_rst_n`` is low, slot, beat, last and
-error are 0, and data is unknown until the first beat.
+the other outputs of port p hold the values of the last beat sent. From just
+after the first ``core_clk`` edge at which ``core_rst_n`` is low, slot, beat,
+last and error are 0, and data is unknown until the first beat.
 
 Delivery
   Each port keeps a queue of its slots in allocation order. It sends every beat
