@@ -43,7 +43,7 @@ module kv_page_gather_tb;
 
   // Bench limits
   localparam int MAX_PAGES = 1024;
-  localparam int MAX_VERSIONS = 128;
+  localparam int MAX_VERSIONS = 256;
   localparam int MAX_AHB = 2048;
   localparam int MAX_MISMATCHES = 8;
   localparam int EARLY_ROUND_PAGES = 2 * SLOTS + 4;
@@ -495,6 +495,12 @@ module kv_page_gather_tb;
   longint hreset_edges_checked;
   int hreset_low_run;
   bit hreset_monitor_on;
+
+  // Core handshake outputs during core_rst_n
+  string core_reset_case;
+  longint core_reset_edges_checked;
+  int core_reset_low_run;
+  bit core_reset_monitor_on;
 
   // Random numbers, one stream each for the core models, the AHB manager and the test program
   function automatic longint unsigned rnd64(int stream);
@@ -3221,6 +3227,7 @@ module kv_page_gather_tb;
     for (int k = 0; k <= int'($ceil(read_ns / HCLK_PERIOD)) + 2; k++) sweep_hreset_point(0, k);
     check_counters("after the sweeps");
     hreset_ready_trials();
+    core_reset_trials();
   endtask
 
   // Check hreadyout and hresp at every hclk edge with hresetn low, the first one included
@@ -3355,6 +3362,151 @@ module kv_page_gather_tb;
     check_groups("after the hresetn trials");
   endtask
 
+  function automatic void core_reset_fail(string what);
+    fail($sformatf("core_reset: %s: %s at core_clk edge %0d with core_rst_n low", core_reset_case, what, core_reset_low_run));
+  endfunction
+
+  // Check the handshake outputs at every core_clk edge with core_rst_n low, the first one included
+  task automatic core_reset_monitor();
+    forever begin
+      @(posedge core_clk);
+      if (core_rst_n) core_reset_low_run = 0;
+      else begin
+        core_reset_low_run++;
+        core_reset_edges_checked++;
+        if (desc_ready !== 1'b0) core_reset_fail($sformatf("desc_ready is %b", desc_ready));
+        if (m_axi_arvalid !== 1'b0) core_reset_fail($sformatf("m_axi_arvalid is %b", m_axi_arvalid));
+        if (m_axi_rready !== 1'b0) core_reset_fail($sformatf("m_axi_rready is %b", m_axi_rready));
+        for (int p = 0; p < PORTS; p++)
+          if (egress_valid[p] !== 1'b0) core_reset_fail($sformatf("egress%0d_valid is %b", p, egress_valid[p]));
+        if (desc_valid === 1'b1 && desc_ready === 1'b1) core_reset_fail("a descriptor was taken");
+        if (m_axi_arvalid === 1'b1 && m_axi_arready === 1'b1) core_reset_fail("a read address was taken");
+        if (m_axi_rvalid === 1'b1 && m_axi_rready === 1'b1) core_reset_fail("a read beat was taken");
+      end
+    end
+  endtask
+
+  task automatic core_reset_monitor_start();
+    if (core_reset_monitor_on) return;
+    core_reset_monitor_on = 1;
+    fork
+      core_reset_monitor();
+    join_none
+  endtask
+
+  function automatic string core_reset_kind_name(int kind);
+    case (kind)
+      0: return "descriptor offered";
+      1: return "read address waiting";
+      default: return "pages streaming";
+    endcase
+  endfunction
+
+  // Assert core_rst_n offset ns before the edge at which a transfer of the given kind is due
+  task automatic core_reset_trial(int kind, int index, real offset);
+    int saved_arready;
+    int saved_bubble;
+    int beat;
+    int waited;
+    int cycles;
+    longint checked_before;
+    real target;
+    bit reached;
+    bit streaming;
+    saved_arready = arready_pct;
+    saved_bubble = bubble_pct;
+
+    // Set up the transfer, due at the second edge from now
+    case (kind)
+      0: begin
+        @(core_tick);
+        queue_page(new_page(index % GROUPS, KIND_RANDOM));
+      end
+      1: begin
+        arready_pct = 0;
+        queue_page(new_page(index % GROUPS, KIND_RANDOM));
+        waited = 0;
+        do begin
+          @(core_tick);
+          waited++;
+        end while (!s_arvalid && waited < 200);
+      end
+      default: begin
+        bubble_pct = 0;
+        for (int i = 0; i < 3; i++) queue_page(new_page(4, KIND_RANDOM));
+        beat = 8 + rnd_below(2, 40);
+        waited = 0;
+        do begin
+          @(core_tick);
+          waited++;
+          streaming = 0;
+          for (int p = 0; p < PORTS; p++) if (s_valid[p]) streaming = 1;
+          streaming = streaming && s_rvalid && s_rready && mem_cur >= 0 && mem_beat >= beat;
+        end while (!streaming && waited < 2000);
+      end
+    endcase
+    target = now_core + 2.0 * core_period;
+    #(target - offset - $realtime);
+
+    // Confirm the edge before and the inputs due at the edge itself
+    case (kind)
+      0: reached = s_desc_ready && nx_desc_valid;
+      1: reached = s_arvalid && !s_arready && !nx_arready;
+      default: begin
+        reached = 0;
+        for (int p = 0; p < PORTS; p++) if (s_valid[p]) reached = 1;
+        reached = reached && s_rvalid && s_rready && nx_rvalid;
+      end
+    endcase
+    core_reset_case = $sformatf("%s, core_rst_n falling %0.3f ns before an edge", core_reset_kind_name(kind), offset);
+    if (!reached) fail($sformatf("bench: %s: the transfer was not due at the first edge", core_reset_case));
+
+    checked_before = core_reset_edges_checked;
+    desc_hold = 1;
+    core_reset_pulse(CORE_RESET_NS, 1);
+    arready_pct = saved_arready;
+    bubble_pct = saved_bubble;
+    cycles = int'($ceil(CORE_RESET_NS / core_period - 0.001));
+    if (core_reset_edges_checked - checked_before < cycles)
+      fail($sformatf("bench: %s: only %0d edges with core_rst_n low", core_reset_case,
+                     core_reset_edges_checked - checked_before));
+    $display("core_reset: %s: %0d edges with core_rst_n low checked", core_reset_case,
+             core_reset_edges_checked - checked_before);
+
+    // Wait for the reloaded maps and the pages left over
+    wait_desc_ready(4000, $sformatf("after %s", core_reset_case));
+    reload_versions();
+    desc_hold = 0;
+    wait_quiet(8000, $sformatf("after %s", core_reset_case));
+  endtask
+
+  // Run ten trials of each kind, with core_rst_n falling 0.5 to 0.95 cycles before the edge
+  task automatic core_reset_trials();
+    real fractions [10];
+    int saved_garbage;
+    fractions = '{0.5, 0.55, 0.6, 0.65, 0.7, 0.78, 0.816, 0.85, 0.9, 0.95};
+    core_reset_monitor_start();
+    saved_garbage = reset_garbage;
+    reset_garbage = 1;
+    wait_quiet(8000, "before the core reset trials");
+    set_reset_maps();
+    $display("core_reset: %0d trials with core_rst_n falling before a descriptor, read address or read beat",
+             3 * $size(fractions));
+    for (int i = 0; i < $size(fractions); i++)
+      for (int kind = 0; kind < 3; kind++) core_reset_trial(kind, i, fractions[i] * core_period);
+    reset_garbage = saved_garbage;
+
+    // Send traffic through the recovered block
+    send_pages(8);
+    wait_quiet(8000, "after the core reset trials");
+    check_counters("after the core reset trials");
+  endtask
+
+  task automatic test_core_reset();
+    run_start();
+    core_reset_trials();
+  endtask
+
   // Set-up
   function automatic void init();
     longint unsigned h;
@@ -3437,6 +3589,10 @@ module kv_page_gather_tb;
     hreset_edges_checked = 0;
     hreset_low_run = 0;
     hreset_monitor_on = 0;
+    core_reset_case = "";
+    core_reset_edges_checked = 0;
+    core_reset_low_run = 0;
+    core_reset_monitor_on = 0;
     for (int i = 0; i < 4; i++) score_history[i] = '0;
     for (int s = 0; s < SLOTS; s++) slot_owner[s] = -1;
     for (int g = 0; g < GROUPS; g++) begin
@@ -3493,6 +3649,7 @@ module kv_page_gather_tb;
     if (test_name == "workload") limit_ns = 60000.0;
     else if (test_name == "resets" || test_name == "sweep") limit_ns = 120000.0;
     else if (test_name == "ahb_reset") limit_ns = 20000.0;
+    else if (test_name == "core_reset") limit_ns = 40000.0;
     else limit_ns = 80000.0;
     $display("kv_page_gather_tb: test %s, seed %0d, core_clk %0.3f ns, hclk %0.1f ns at phase %0.3f ns",
              test_name, seed, core_period, HCLK_PERIOD, hclk_phase);
@@ -3515,6 +3672,7 @@ module kv_page_gather_tb;
     else if (test_name == "resets") test_resets();
     else if (test_name == "sweep") test_sweep();
     else if (test_name == "ahb_reset") test_ahb_reset();
+    else if (test_name == "core_reset") test_core_reset();
     else fail($sformatf("unknown test %s", test_name));
     finish_run();
   end
