@@ -207,7 +207,7 @@ Descriptors
    * - ``desc_ready``
      - out
      - 1
-     - Descriptor ready, from a register.
+     - Descriptor ready.
    * - ``desc_data``
      - in
      - 64
@@ -287,7 +287,8 @@ edge.
      - ``SLOT_BITS``
      - Slot that the tile releases.
 
-Every egress output comes from a register. While ``egress<p>_valid`` is low,
+Every egress output comes from a register, and ``egress<p>_valid`` also passes
+one gate that holds it low while ``core_rst_n`` is low. While it is low,
 the other outputs of port p hold the values of the last beat sent. From just
 after the first ``core_clk`` edge at which ``core_rst_n`` is low, slot, beat,
 last and error are 0, and data is unknown until the first beat.

@@ -71,7 +71,8 @@ does a job that no other can take. The ingress register takes R within its
 and the ready bit must exist before a port can ask for the beat. The request
 and grant registers split the lookup from the arbitration. The SRAM registers
 its own inputs, the bank read register is needed for the reason given below,
-and the interface requires each egress output to come from a register. No
+and the interface requires each egress output to come from a register (valid
+through one gate with ``core_rst_n``). No
 stage can therefore be added anywhere on the path from R to the egress port,
 and retiming and repair must work inside these cycles.
 
@@ -233,9 +234,9 @@ Units
 Page fetch
 ~~~~~~~~~~
 
-Descriptors enter a two-entry buffer. ``desc_ready`` is a register, loaded
-with ``config_loaded`` and with room for one more descriptor after the current
-cycle, so it falls one edge after ``config_loaded``. The buffer and the core
+Descriptors enter a two-entry buffer. ``desc_ready`` comes from a register,
+loaded with ``config_loaded`` and with room for one more descriptor after the
+current cycle, so it falls one edge after ``config_loaded``. The buffer and the core
 copies of the maps and limits are core state, and an ``hclk`` reset clears
 neither. Descriptors already in the buffer are therefore still taken during
 an ``hclk`` reset (see *Interface of the KV-page broadcast gather*, section
@@ -1097,6 +1098,14 @@ It is therefore timed as an AHB input with the 1.0 ns budget, and the paths to
 ``hreadyout`` and ``hresp`` have the 0.5 ns that the two budgets leave.
 Only the asynchronous pins of its reset synchronizer are exempt, and they are
 bounded by one ``hclk`` period instead.
+
+The registers behind ``desc_ready``, ``m_axi_arvalid``, ``m_axi_rready`` and
+each ``egress<p>_valid`` take the internal core reset only at the next
+``core_clk`` edge after ``core_rst_n`` falls. Each of these outputs therefore
+passes one gate with ``core_rst_n``, so that it is already low when that edge
+samples it. ``core_rst_n`` is timed as a ``core_clk`` input with a budget of 0,
+so the path through the gate has what the output budget leaves (420 ps to the
+egress ports, 570 ps to the north ports).
 
 Power
 -----

@@ -229,6 +229,7 @@ module kv_page_gather #(
   ) u_fetch (
     .clk                 (core_clk),
     .rst_n               (core_reset_n),
+    .core_rst_n          (core_rst_n),
     .scan_enable         (scan_enable),
     .desc_valid          (desc_valid),
     .desc_ready          (desc_ready),
@@ -434,6 +435,7 @@ module kv_page_gather #(
     ) u_port (
       .clk          (core_clk),
       .rst_n        (core_reset_n),
+      .core_rst_n   (core_rst_n),
       .scan_enable  (scan_enable),
       .bank_pending (pending_here),
       .bank_data    (bank_data),

@@ -16,6 +16,7 @@ module kvg_fetch #(
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        core_rst_n,
   input  logic                        scan_enable,
   input  logic                        desc_valid,
   output logic                        desc_ready,
@@ -143,7 +144,9 @@ module kvg_fetch #(
     end
   end
 
-  assign desc_ready = desc_ready_q;
+  // Force desc_ready low while core_rst_n is low
+  // core_rst_n is asserted asynchronously, and the register takes the reset only at the next edge.
+  assign desc_ready = desc_ready_q & core_rst_n;
   assign alloc_valid = take;
   assign alloc_mask = head_mask;
   assign alloc_group = head_group;
@@ -229,12 +232,13 @@ module kvg_fetch #(
     end
   end
 
-  assign m_axi_arvalid = arvalid_q;
+  // Force the AR and R handshakes low while core_rst_n is low
+  assign m_axi_arvalid = arvalid_q & core_rst_n;
   assign m_axi_araddr = {address_page_q, 11'd0};
   assign m_axi_arlen = 8'(LAST_BEAT);
   assign m_axi_arsize = 3'd5;
   assign m_axi_arburst = 2'd1;
-  assign m_axi_rready = rready_q;
+  assign m_axi_rready = rready_q & core_rst_n;
 
   // Capture the beat in the ingress register
   logic                 ingress_valid_q;

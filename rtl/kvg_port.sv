@@ -9,6 +9,7 @@ module kvg_port #(
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       core_rst_n,
   input  logic                       scan_enable,
   input  logic [BANKS-1:0]           bank_pending,
   input  logic [BANKS*DATA_BITS-1:0] bank_data,
@@ -96,7 +97,9 @@ module kvg_port #(
     end
   end
 
-  assign egress_valid = valid_q;
+  // Force valid low while core_rst_n is low
+  // core_rst_n is asserted asynchronously, and the register takes the reset only at the next edge.
+  assign egress_valid = valid_q & core_rst_n;
   assign egress_data = data_q;
   assign egress_slot = slot_q;
   assign egress_beat = beat_q;
