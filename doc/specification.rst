@@ -594,10 +594,19 @@ detailed route stalled on it (pass-5). After global placement the flow
 therefore shifts that logic down as one piece, by whole row pairs, until its
 top lies a row below the macros' halo, before the score stages are placed. The
 AHB signals then run about 85 um down the column on M5 and M7, which the
-1.0 ns budgets of a 2.5 ns cycle easily allow. The core side of the register
-block (the working copies, counters and synchronizers on ``core_clk``) stays
-where global placement puts it, since the counters take events from the whole
-block.
+1.0 ns budgets of a 2.5 ns cycle easily allow. The counters and synchronizers
+on ``core_clk`` stay where global placement puts them, since the counters take
+events from the whole block. The working copies of the group maps and limits
+are held in the middle of the centre gap during global placement, because only
+descriptor intake reads them. Left free, they followed the command registers
+of the register block to the west column and took the allocation logic and the
+descriptor group registers with them, 100 um from the fetch ring they feed.
+
+The gates that hold ``desc_ready``, ``m_axi_arvalid``, ``m_axi_rready`` and each
+``egress<p>_valid`` low during a core reset are put beside their port buffers
+after global placement. Left beside the egress valid registers, which sit near
+the scheduler, the path from ``core_rst_n`` crossed the block to the register
+and ran back to the pin.
 
 The kit's tap insertion gives no taps to rows narrower than 14 um beside a
 macro. The channels and the east column are narrower, and the floorplan script
@@ -1168,7 +1177,9 @@ and up and the ICG cells, hold repair gets buffers only, delay cells are used
 nowhere, and M1 carries cell pins only. LVT is the base. SLVT is swapped in
 only on failing paths, up to 28% of the cells, and flops and clock buffers
 stay LVT. Each stage is timed at the slow and fast corners with 5% OCV and the
-clock uncertainties of the specification. Per-layer R and C and via
+clock uncertainties of the specification. Timing-driven global placement
+weights nets with ``scan_enable`` held at 0, as in ``func``, because the scan
+enable pins are otherwise its worst endpoints. Per-layer R and C and via
 resistance are fitted to the sign-off extraction of this block and refitted
 after the final route, so that the 500 worst pre-route setup slacks lie within
 30 ps of the extracted ones and total wire capacitance within 5%.

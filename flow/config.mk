@@ -57,6 +57,7 @@ export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_IO_PLACEMENT_TCL   = $(FLOW_DIR)/pins.tcl
+export PRE_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/global_place_pre.tcl
 export IO_PLACER_H            = M4 M6
 export IO_PLACER_V            = M5 M7
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/global_place_post.tcl

@@ -113,6 +113,38 @@ proc report_arrivals {clock arrivals label} {
   }
 }
 
+# Name the latest registers, which set the balancing target, with their region and the planned
+# buffers that their clock passes
+proc report_latest {clock arrivals count} {
+  set block [ord::get_db_block]
+  set order [lsort -real -decreasing -index 1 [lmap {name value} $arrivals {list $name [dict get $value slow]}]]
+  foreach item [lrange $order 0 [expr {$count - 1}]] {
+    lassign $item name arrival
+    set iterm [$block findITerm $name]
+    set inst [$iterm getInst]
+    set planned {}
+    set levels 0
+    while {$levels < 64} {
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver eq "NULL"} break
+      set driver_inst [$driver getInst]
+      incr levels
+      if {[string match "${clock}_*" [$driver_inst getName]]} {
+        lappend planned [$driver_inst getName]
+      }
+      set iterm ""
+      foreach candidate [$driver_inst getITerms] {
+        if {[$candidate isInputSignal] && [[$candidate getMTerm] getName] in {A CLK}} {
+          set iterm $candidate
+        }
+      }
+      if {$iterm eq "" || [$iterm getNet] eq "NULL"} break
+    }
+    puts [format "cts: %s latest: %s at %.1f ps slow, %s at (%.1f, %.1f), %d cells from the root through %s" \
+      $clock $name $arrival [inst_region $inst] {*}[inst_centre $inst] $levels [join [lreverse $planned] " "]]
+  }
+}
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 foreach clock_object [all_clocks] {
@@ -120,6 +152,7 @@ foreach clock_object [all_clocks] {
   set root [[$block findBTerm [get_name [lindex [get_property $clock_object sources] 0]]] getNet]
   set arrivals [measure_arrivals $clock]
   report_arrivals $clock $arrivals "from the tree builder"
+  report_latest $clock $arrivals 5
 
   # Aim at the latest registers, which no delay buffer can bring earlier. A first guess of
   # one delay buffer's delay, on the high side, keeps the first pass from overshooting.
