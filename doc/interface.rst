@@ -87,7 +87,11 @@ following:
   ``egress<p>_valid`` are low from the first ``core_clk`` edge at which
   ``core_rst_n`` is low until the internal reset ends, and ``desc_ready`` stays
   low until the copies below have been reloaded. ``egress<p>_credit`` and
-  ``egress<p>_ack_valid`` are ignored while the internal reset lasts.
+  ``egress<p>_ack_valid`` are ignored while the internal reset lasts. The four
+  outputs pass one gate with ``core_rst_n``, which is timed so that they are
+  low at the receiver at every edge that comes at least 1.0 ns after
+  ``core_rst_n`` falls at the pin. In RTL simulation they are low at the first
+  edge after the fall.
 * An AHB access that needs the core domain and starts while the core is in
   reset ends with an ERROR response. The ``hclk`` side learns the core's reset
   state through a synchronizer, so it treats the core as in reset until up to

@@ -1112,9 +1112,10 @@ The registers behind ``desc_ready``, ``m_axi_arvalid``, ``m_axi_rready`` and
 each ``egress<p>_valid`` take the internal core reset only at the next
 ``core_clk`` edge after ``core_rst_n`` falls. Each of these outputs therefore
 passes one gate with ``core_rst_n``, so that it is already low when that edge
-samples it. ``core_rst_n`` is timed as a ``core_clk`` input with a budget of 0,
-so the path through the gate has what the output budget leaves (420 ps to the
-egress ports, 570 ps to the north ports).
+samples it. ``core_rst_n`` is asserted asynchronously and has no budget of its
+own, so the SDC bounds its path through each gate by one ``core_clk`` period
+less the output's budget and the 30 ps uncertainty (420 ps to the egress
+ports, 570 ps to the north ports).
 
 Power
 -----
