@@ -138,7 +138,7 @@ set_false_path -hold -from [get_ports core_rst_n] -to $core_reset_sync
 # egress valid low by one core_clk period, less each output's budget. core_rst_n is asserted
 # asynchronously, and its budget of 0 only gives it a clock. The bound keeps these outputs low at
 # every edge that comes a period or more after core_rst_n falls.
-set_max_delay $core_period -from [get_ports core_rst_n] -to [get_ports {desc_ready m_axi_arvalid m_axi_rready egress*_valid}]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n] -to [get_ports {desc_ready m_axi_arvalid m_axi_rready egress*_valid}]
 # Bound hresetn into its synchronizer by one hclk period. Only these asynchronous reset pins leave
 # the AHB input budget, which the address-phase registers keep.
 set_max_delay -ignore_clock_latency $hclk_period -from [get_ports hresetn] -to $hclk_reset_sync
