@@ -101,9 +101,6 @@ if {$mode eq "func"} {
   set_budget core_clk output $core_scan_out [expr {0.3 * $core_period}]
   set_budget hclk input $hclk_scan_in [expr {0.3 * $hclk_period}]
   set_budget hclk output $hclk_scan_out [expr {0.3 * $hclk_period}]
-
-  # Main reset
-  set_budget core_clk input core_rst_n 0
 } else {
   # Every port in shift
   set shift_budget [expr {0.3 * 10000}]
@@ -135,10 +132,12 @@ set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n] -t
 # Drop the hold check of core_rst_n into its synchronizer, whose release is asynchronous to core_clk.
 set_false_path -hold -from [get_ports core_rst_n] -to $core_reset_sync
 # Bound core_rst_n through the gates that hold desc_ready, m_axi_arvalid, m_axi_rready and each
-# egress valid low by one core_clk period, less each output's budget. core_rst_n is asserted
-# asynchronously, and its budget of 0 only gives it a clock. The bound keeps these outputs low at
-# every edge that comes a period or more after core_rst_n falls.
-set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n] -to [get_ports {desc_ready m_axi_arvalid m_axi_rready egress*_valid}]
+# egress valid low by one core_clk period less the setup uncertainty, against each output's
+# budget. core_rst_n is asserted asynchronously and has no budget in func, so the bound counts from
+# the pin, and it keeps these outputs low at every edge that comes a period or more after
+# core_rst_n falls.
+set_max_delay -ignore_clock_latency [expr {$core_period - 30}] -from [get_ports core_rst_n] \
+  -to [get_ports {desc_ready m_axi_arvalid m_axi_rready egress*_valid}]
 # Bound hresetn into its synchronizer by one hclk period. Only these asynchronous reset pins leave
 # the AHB input budget, which the address-phase registers keep.
 set_max_delay -ignore_clock_latency $hclk_period -from [get_ports hresetn] -to $hclk_reset_sync
