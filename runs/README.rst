@@ -618,6 +618,96 @@ decided.
      - the ECO route 0 after 6 passes (1 h 18 min on 14 threads); the slew step's route 0 after 9 passes (1 h 14 min); the deck passes
      - 89,257 cells and macros, 22,952.8 um2, 55.6% of the core after the ECO stage
      - `pass-15.rst`_
+   * - t1
+     - placement of the first mend (reset gates on the synchronizer's internal reset), pass-14's placement scripts
+     - +49.6 at egress2_valid; registers from +93.3
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `pass-16.rst`_
+   * - t1b
+     - as t1, scan_enable held at 0 for the global placement's net weights
+     - +37.9 at egress7_valid; registers from +126.2
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `pass-16.rst`_
+   * - t1c
+     - as t1b, net weights up to 4
+     - +49.1 at egress7_valid; registers from +87.8
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `pass-16.rst`_
+   * - t1b-cts
+     - the tree stage on t1b's placement, to read the tree builder's latest registers
+     - +31.0 (the flow's own figure), +28.8 at egress7_valid on the stage_margins timing
+     - 0
+     - -30.1 FF
+     - -
+     - -
+     - 83,543 cells and macros, 54.7% of the core
+     - `pass-16.rst`_
+   * - t2
+     - placement of 77e552a (reset gates on core_rst_n), scan_enable held at 0
+     - +107.3 at egress7_valid; registers from +123.9
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `pass-16.rst`_
+   * - t2a
+     - as t2, pass-14's placement scripts
+     - +123.4
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `pass-16.rst`_
+   * - t2b
+     - as t2, reset gates moved to their port buffers
+     - +86.4 at egress7_valid; registers from +122.0
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `pass-16.rst`_
+   * - t2c
+     - as t2b, map and limit copies fixed in the centre gap during global placement (ac25e57); became pass-16
+     - +121.0 at egress0_valid; registers from +124.8
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `pass-16.rst`_
+   * - t2d
+     - as t2c, the reset gates on a net of their own
+     - +84.1 at egress7_valid; registers from +119.4
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `pass-16.rst`_
+   * - pass-16
+     - t2c's build continued with make signoff from the tree stage (clone at ac25e57, advanced to ed5576a before the global route and to 7f9f205 during the ECO stage); tree 44 min, global route 22 min, detailed route 1 h 2 min; ECO stage running when recorded
+     - +121.0 placement, +53.4 tree, +58.4 global route (func, SS, stage_margins timing with the SDC of 7f9f205)
+     - 0
+     - -25.7 FF after the tree stage; +5.0 FF, +5.0 SS after the global-route stage
+     - 0
+     - 0 after 8 passes (1 h 2 min on 14 threads)
+     - 86,352 cells and macros, 22,817.5 um2, 55.3% of the core after the global-route stage
+     - `pass-16.rst`_
 
 .. _trial-synthesis.rst: trial-synthesis.rst
 .. _clock-tree.rst: clock-tree.rst
@@ -640,3 +730,4 @@ decided.
 .. _pass-13.rst: pass-13.rst
 .. _pass-14.rst: pass-14.rst
 .. _pass-15.rst: pass-15.rst
+.. _pass-16.rst: pass-16.rst

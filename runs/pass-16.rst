@@ -1,0 +1,276 @@
+The core reset gates, placement trials t1 to t2d, and pass-16
+===========================================================
+
+pass-16 is the first full run of the RTL that holds ``desc_ready``,
+``m_axi_arvalid``, ``m_axi_rready`` and every egress valid low while
+``core_rst_n`` is low (77e552a), with three placement changes (ac25e57) that
+came out of the trials below. It was built in the build folder of trial t2c,
+whose synthesis, floorplan and placement were made from the same RTL and
+scripts. The clone was then advanced to ed5576a, which changes only how the
+SDC states the same bound on ``core_rst_n`` (below), and ``make signoff`` went
+on from the tree stage.
+
+The fault
+---------
+
+The bench's new core reset trials (99d5b9a) assert ``core_rst_n`` 0.5 to
+0.95 ns before the edge at which a descriptor is offered, an AR waits with
+``m_axi_arready`` low, or pages stream. On the RTL before the mend the sweep
+run failed at the first edge with ``core_rst_n`` low in every trial, and at no
+later edge::
+
+   MISMATCH at 26725.500 ns, core cycle 26725: core_reset: descriptor offered, core_rst_n falling 0.500 ns before an edge: desc_ready is 1 at core_clk edge 1 with core_rst_n low
+   MISMATCH at 26725.500 ns, ...: a descriptor was taken at core_clk edge 1 with core_rst_n low
+
+.. list-table:: Trials with an output high at the first edge, of 10 for each case
+   :header-rows: 1
+
+   * - Case
+     - ``desc_ready``
+     - ``m_axi_arvalid``
+     - ``m_axi_rready``
+     - egress valids
+     - Transfer at that edge
+   * - descriptor offered
+     - 10
+     - 0
+     - 10
+     - 0
+     - descriptor taken in 10
+   * - read address waiting
+     - 10
+     - 10
+     - 10
+     - 0
+     - none
+   * - pages streaming
+     - 10
+     - 0
+     - 10
+     - 10 for each port
+     - read beat taken in 10
+
+Each of the four outputs now passes one gate with ``core_rst_n``. With the
+mend, ``signoff run --only design,bench`` passes all 12 runs, and the sweep
+run checks 40 edges with ``core_rst_n`` low in each of the 30 trials.
+
+A gate with the synchronizer's internal reset does the same in simulation, and
+trial t1 was built that way. Its gates hung on the reset tree of every
+register, 370.4 ps from the synchronizer's clock to ``egress2_valid`` against
+420 ps, so it was replaced by ``core_rst_n`` itself, which feeds only the
+synchronizer, its test bypass and the gates. The first CI of that RTL failed
+signoff's sdc check on ``core_rst_n``, whose budget of 0 ns only gave it a
+clock. The SDC now bounds those paths by one ``core_clk`` period with
+``set_max_delay`` (ed5576a), which gives them the same required time (420 ps
+to ``egress0_valid`` on t2c's placement, slack +121.0 ps either way).
+
+Why pass-14's placement lost the allocation path
+------------------------------------------------
+
+pass-14's placement gave +75.2 ps on the allocation path, from
+``u_tracker.slot_busy[0]`` through the group room logic to
+``u_fetch.ring_tail_q[4]``, where pass-13's gave +119.6 ps. Its cells on that
+path lay at x = 95, then 44 to 69, then 146 um, with 75 ps of wire delay. Two
+causes were read off pass-14's databases:
+
+* Timing-driven global placement weighted nets in the flow view, where
+  ``scan_enable`` is free. At the end of pass-14's global placement its worst
+  endpoints were scan enable pins at -761.2 ps, against -210.6 ps for the
+  allocation path in ``func``, so the weights went to the scan enable tree.
+* The core copies of the group maps and limits sat in bank 0's channel
+  (mean x = 45.1 and 47.3 um), drawn towards the register block's command
+  registers at x = 20 um. The 128 group registers of the tracker (x = 48.9 um),
+  the group room logic and the descriptor group registers (x = 50.9 um)
+  followed them, while the fetch ring tail sat at x = 145 um.
+
+The trials
+----------
+
+Each trial is ``make place`` (8 threads) from a floorplan of its RTL, read
+with the stage_margins check's timing (``func``, SS, placement estimates).
+t1 to t1c share one floorplan of the first mend (gates with the internal
+reset), t2 to t2d one of 77e552a.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Placement scripts
+     - Worst endpoint
+     - Worst register endpoint
+     - Allocation path (ring tail)
+   * - t1
+     - as pass-14
+     - +49.6 ps, ``egress2_valid``
+     - +93.3 ps, a tracker ready bit
+     - +132.4 ps
+   * - t1b
+     - ``scan_enable`` held at 0 in global placement
+     - +37.9 ps, ``egress7_valid``
+     - +126.2 ps, a scheduler slot copy
+     - +130.4 ps
+   * - t1c
+     - as t1b, net weights up to 4 in place of 1.9
+     - +49.1 ps, ``egress7_valid``
+     - +87.8 ps, port 7's tail
+     - +90.4 ps
+   * - t2
+     - ``scan_enable`` held at 0
+     - +107.3 ps, ``egress7_valid``
+     - +123.9 ps, a tracker ready bit
+     - +137.7 ps
+   * - t2a
+     - as pass-14
+     - +123.4 ps, a tracker group register
+     - +123.4 ps
+     - +125.4 ps
+   * - t2b
+     - as t2, reset gates moved to their port buffers
+     - +86.4 ps, ``egress7_valid``
+     - +122.0 ps, port 1's next slot
+     - +133.2 ps
+   * - t2c
+     - as t2b, map and limit copies fixed in the centre gap
+     - +121.0 ps, ``egress0_valid``
+     - +124.8 ps, port 1's slot pointer
+     - +134.4 ps
+   * - t2d
+     - as t2c, the gates on a net of their own from the root of the reset tree
+     - +84.1 ps, ``egress7_valid``
+     - +119.4 ps
+     - -
+
+The register paths move by 30 ps or more between trials whose only difference
+is a small change in the netlist or the weights (t1 against t2a, t1c against
+t1b), which is what pass-14 met. Holding ``scan_enable`` lifted t1's register
+paths by 33 ps and left t2's where they were, and the stronger weights of t1c
+lost 38 ps, so no more was made of the weights. Fixing the copies in the gap
+brought the tracker's group registers to x = 157 um, the descriptor group
+registers to x = 150 um and the copies to x = 154 um (t2c), beside the fetch
+ring at x = 143 um.
+
+The egress valid gates decide the rest. Left beside their registers, which sit
+near the scheduler, up to 100 um from their pins (t2), or moved to the pins on
+a reset tree whose branch point lies west of the centre (t2b), they gave
++86.4 to +107.3 ps. In t2c, with the copies moved, the buffering of
+``core_rst_n`` came out differently, and the worst of them is +121.0 ps. t2d's net of their own was buffered with one
+110.9 ps wire stage by the placement repair, and it was not taken. t2c is
+``ac25e57``, and pass-16 is built from it.
+
+t1b's placement also went through the tree stage (t1b-cts), to read the tree
+builder's latest registers. The flow gave +31.0 ps after the stage's repair,
+and the stage_margins timing +28.8 ps at ``egress7_valid``, on the gate path
+from the synchronizer's register, whose clock sat 5.5 ps after the mean.
+
+The run
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Commit in the clone
+     - Started
+     - Time
+     - Result
+   * - synthesis, floorplan, placement (trial t2c)
+     - ac25e57's RTL and scripts
+     - 21:24 (synthesis), 21:56 (placement)
+     - 1 min 23 s, 1 min 2 s, about 20 min
+     - func +121.0 ps (below)
+   * - tree
+     - ac25e57
+     - 22:10
+     - 43 min 37 s
+     - func +53.4 ps, hold -25.7 ps at FF, 85,333 cells
+   * - global route
+     - ed5576a
+     - 22:54
+     - 22 min 18 s
+     - overflow 0, func +53.1 ps, hold +5.0 ps, 86,352 cells
+   * - detailed route
+     - ed5576a
+     - 23:17
+     - 1 h 2 min 18 s
+     - 0 violations after 8 passes, peak 39.0 GB
+   * - ECO stage
+     - ed5576a, then 7f9f205 in the clone
+     - 00:22
+     - running when this was written
+     - 3,610 hold buffers, 12 stronger drivers and 11 buffers for slew, full route of 91,745 nets
+
+The stage figures in the table are the flow's own. The stage_margins timing of
+the databases, read with the SDC of 7f9f205 (``func``, SS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Margin
+     - pass-8 (release)
+     - pass-15
+     - pass-16
+   * - placement
+     - +120 ps
+     - +127.3 ps
+     - +75.2 ps
+     - +121.0 ps, ``egress0_valid`` from ``core_rst_n``; registers from +124.8 ps
+   * - tree
+     - +80 ps
+     - +55.7 ps
+     - -0.4 ps
+     - +53.4 ps, ``u_fetch.ring_tail_q[0]``
+   * - global route
+     - +40 ps
+     - +51.5 ps
+     - +27.7 ps
+     - +58.4 ps, ``u_sched.g_port[6].u_port.deliver_q[1]``
+
+The tree
+--------
+
+The tree builder's registers spread from -156.9 to +158.9 ps about a mean of
+517.7 ps at SS, and the balancing passes took the mean to 659.7 ps, between
+pass-13's 598.2 ps and pass-14's 728.7 ps. The new report of the latest
+registers names the bank 0 read register's sideband (``error``, ``slot`` and
+``beat``) at 676.5 ps, 18 cells below the root through the band's branch, at
+x = 130 to 151 um in the band while bank 0 lies at x = 27 to 88 um::
+
+   cts: core_clk latest: g_bank\[0\].u_bank.error$_DFF_P_/CLK at 676.5 ps slow, band at (130.1, 17.7), 18 cells from the root through core_clk_root core_clk_trunk_stem1 core_clk_trunk_stem2 core_clk_trunk_centre core_clk_band_branch
+
+Those registers share bank 0's read clock gate with its 256 data registers,
+so one gated subtree spans the band from bank 0 to the centre. Cloning that
+gate for its distant registers, as the tree already does between regions, is
+the candidate; it was not tried.
+
+The tree stage's worst path is the allocation path again, at +53.4 ps, 2.3 ps
+under pass-8's +55.7 ps and 26.6 ps under the +80 ps margin. Its launch
+register ``u_tracker.slot_busy[0]`` is clocked at 699.0 ps and its capture
+register ``u_fetch.ring_tail_q[0]`` at 615.3 ps on the placement estimate, and
+three hold buffers (70 ps) stand after the launch register. Why the two lie
+84 ps apart after a balance that left every register within 16 ps of the mean
+was not read. The global-route stage repairs the path to +58.4 ps.
+
+The SDC during the run
+----------------------
+
+The synthesis, floorplan, placement and tree stages ran with ``core_rst_n``
+as a ``core_clk`` input with a budget of 0 (ac25e57). The clone was advanced
+to ed5576a before the global-route stage, which reads the SDC that the tree
+stage wrote, so the first change of the bound touched only the detailed
+route's ECO stage, which reads the SDC again. Its report of the detailed route
+(``5_2_route_drt: func setup WNS -466.3 ps``) is that bound's failure on the
+egress valids, not the route's timing. The ECO stage repairs slew and hold
+only, and its hold repair found no endpoint blocked by setup slack
+(``0 endpoints left for lack of setup slack``). The clone was advanced to
+7f9f205 during the ECO stage's route, before any later step reads the SDC.
+
+What was not run
+----------------
+
+When this record was written, pass-16's ECO stage was routing. The slew step,
+the final stage, sign-off, the own checks, ``make views`` and
+``make check-views`` had not run on it, so the present RTL has no sign-off.
+The stage figures above come from the project's stage_margins timing run by
+hand on each database, not from the own check, which runs at the end of
+``make signoff``.

@@ -12,17 +12,19 @@ Release 1.0 is commit 6d6a4c1, built by run pass-8 from a clean clone with an em
 
 The design has changed since the release: `hreadyout` and `hresp` are forced high and low while `hresetn` is low, and each synchronizer's stages are stitched consecutively in stage order. Its run is pass-15 (`runs/pass-15.rst`): `make signoff` from a clean clone of 406d65a with an empty build folder built the netlist, placement, tree, global route and detailed route (pass-14, `runs/pass-14.rst`), and the ECO stage and sign-off were then run again from that detailed route's saved database with the ECO settings of cf1a905 (`make route-eco`, a full route after 2,491 hold buffers, 0 violations). Sign-off of that route gave **SIGNOFF FAIL** on one pin: `_076965_/A` at 0.3229 ns of slew at SS, over 0.32 ns, on a net that the ECO stage's route moved but its round had not changed; every other check passed, with setup +35.1 ps at SS and hold +6.1 ps at FF. The flow now repairs such pins after the ECO stage (`flow/route_slew.tcl`, commit 4340f7f): in pass-15 it put one repeater on that net, made its flop SDFHx2 and routed the block again from its guides (0 violations after 9 passes). Sign-off of that route, `signoff run --record` from `make signoff` at 4340f7f, gives **SIGNOFF PASS**: 27 checks pass, with setup +33.2 ps at SS, hold +7.7 ps at FF, the worst data slew 0.314 ns at SS against 0.32 ns, and 112.5 mW. Its figures are in `runs/signoff.csv` and its worst paths in `runs/worst-paths.txt`.
 
-No metal-only or RTL patch was made for the mend: it went through the new run, so no patch script stands in the tree. The runs table in `runs/README.rst` has every run. The outline is fixed: a 293.76 x 146.88 um die (43,147 um2) at 46.3% starting utilization (`flow/outline.mk`).
+The RTL has changed again since pass-15, so pass-15's sign-off is of the earlier RTL and **the present RTL is not signed off**. `desc_ready`, `m_axi_arvalid`, `m_axi_rready` and every egress valid now pass one gate with `core_rst_n`, so that they are low at the first `core_clk` edge of a core reset (77e552a, with the bench's core reset trials in 99d5b9a and the SDC bound of 7f9f205). The placement stage holds `scan_enable` at 0 for global placement's net weights, fixes the working copies of the group maps and limits in the centre gap and puts those gates at their pins (ac25e57). Their run is pass-16 (`runs/pass-16.rst`): placement, tree, global route and detailed route are done, and its ECO stage, sign-off, own checks and views had not run when this was written. Its stage margins are in the table below.
 
-The table gives pass-15's figures from its final sign-off (after the slew step) and from the own checks that `make signoff` ran beside it. Six own checks pass (four-state simulation, SLVT share, utilization, release loop, the scan shift of all 16 chains, and the clock-path slew, which failed in pass-8); three fail, each with its row in `signoff/pending`: the stage margins, RC correlation and the RC fit. The Liberty models' check (`make check-views`) was not run on pass-15.
+No metal-only or RTL patch was made for either mend: each went through a new run, so no patch script stands in the tree. The runs table in `runs/README.rst` has every run. The outline is fixed: a 293.76 x 146.88 um die (43,147 um2) at 46.3% starting utilization (`flow/outline.mk`).
+
+The table gives pass-16's stage margins (the stage_margins timing run by hand on its databases) and, for everything after the global route, pass-15's figures on the earlier RTL, from its final sign-off (after the slew step) and from the own checks that `make signoff` ran beside it. Six own checks pass (four-state simulation, SLVT share, utilization, release loop, the scan shift of all 16 chains, and the clock-path slew, which failed in pass-8); three fail, each with its row in `signoff/pending`: the stage margins, RC correlation and the RC fit. The Liberty models' check (`make check-views`) was not run on pass-15.
 
 | Target (specification) | Measured | From |
 |---|---|---|
-| Setup WNS after placement at least +120 ps | +75.2 ps (func) at `u_fetch.ring_tail_q[4]`: missed | stage_margins check |
-| Setup WNS after CTS at least +80 ps | -0.4 ps (func) at `u_fetch.ring_tail_q[4]`: missed | stage_margins check |
-| Setup WNS after global route at least +40 ps | +27.7 ps (func): missed | stage_margins check |
-| Global route overflow | 0 | flow |
-| Detailed route | 0 violations after 8 passes; the ECO stage's route 0 after 6 passes; the slew step's route 0 after 9 passes, 1.055 m of wire | flow |
+| Setup WNS after placement at least +120 ps | pass-16: +121.0 ps (func) at `egress0_valid` | stage_margins timing |
+| Setup WNS after CTS at least +80 ps | pass-16: +53.4 ps (func) at `u_fetch.ring_tail_q[0]`: missed | stage_margins timing |
+| Setup WNS after global route at least +40 ps | pass-16: +58.4 ps (func) | stage_margins timing |
+| Global route overflow | pass-16: 0 | flow |
+| Detailed route | pass-16: 0 violations after 8 passes. pass-15: the ECO stage's route 0 after 6 passes; the slew step's route 0 after 9 passes, 1.055 m of wire | flow |
 | Setup at sign-off, both modes, SS, TT, FF | +33.2 ps func at SS (`u_tracker.slot_busy[0]` to a scheduler port's tail register) | signoff slack |
 | Hold at sign-off, both modes, SS, TT, FF | +10.2 ps at SS, +14.2 ps at TT, +7.7 ps at FF | signoff slack |
 | Clock slew 60 ps, port skew 50 ps | 53.6 ps at TT; 40.8 ps at SS | signoff clocks |
@@ -50,7 +52,7 @@ The project needs the installed `signoff` command, which is its sign-off: only S
 .ci/run
 ```
 
-It runs `make ci`: `signoff run --only lock,design,bench,coverage,mutants` side by side with the flow through global placement, then, on that placement legalized where it stands, the flow's checks (unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies), `signoff run --early` and the floorplan and scan check, within 8 threads in all. A clean clone of commit 7198307, with an empty HOME, passed in 732 s beside pass-15's final stage and sign-off (the same two mutant survivors as before). A clean clone of commit 4cb5582 passed in 874 s beside pass-14's placement and tree stages. A clean clone of commit 1aed2c9, with an empty HOME, passed in 1,665 s beside pass-13's synthesis and placement and the trial grt-fast; aaa4d35 passed in 1,601 s beside pass-13's tree stage (the commits between them change the global-route stage's script and run records, which CI does not read); 618d8ea passed in 1,329 s with nothing else heavy on the machine; the later commits change the ECO stage's hold repair and records, which CI does not run. A clean clone of commit f1e3965, with an empty HOME, passed in 896 s beside the tree stage of run pass-10, which a shutdown of the machine later stopped; b26fa94 passed in 1,138 s beside pass-11's synthesis and placement; the one-hot slot copy passed in 1,636 s beside pass-11's global-route stage, from a clone that differs from 2296830 only in the global-route stage's script and two run records, which CI does not read; cecae46 passed in 860 s on an otherwise idle machine, and earlier clean clones took 545 to 760 s (d6b7bb5: 560 s beside pass-8's ECO stage).
+It runs `make ci`: `signoff run --only lock,design,bench,coverage,mutants` side by side with the flow through global placement, then, on that placement legalized where it stands, the flow's checks (unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies), `signoff run --early` and the floorplan and scan check, within 8 threads in all. A clean clone of commit ed5576a, with an empty HOME, passed in 666 s beside pass-16's tree stage (the same two mutant survivors); its predecessor ac25e57 failed signoff's sdc check on `core_rst_n` in `signoff run --early`, which ed5576a mended. A clean clone of commit 7198307, with an empty HOME, passed in 732 s beside pass-15's final stage and sign-off (the same two mutant survivors as before). A clean clone of commit 4cb5582 passed in 874 s beside pass-14's placement and tree stages. A clean clone of commit 1aed2c9, with an empty HOME, passed in 1,665 s beside pass-13's synthesis and placement and the trial grt-fast; aaa4d35 passed in 1,601 s beside pass-13's tree stage (the commits between them change the global-route stage's script and run records, which CI does not read); 618d8ea passed in 1,329 s with nothing else heavy on the machine; the later commits change the ECO stage's hold repair and records, which CI does not run. A clean clone of commit f1e3965, with an empty HOME, passed in 896 s beside the tree stage of run pass-10, which a shutdown of the machine later stopped; b26fa94 passed in 1,138 s beside pass-11's synthesis and placement; the one-hot slot copy passed in 1,636 s beside pass-11's global-route stage, from a clone that differs from 2296830 only in the global-route stage's script and two run records, which CI does not read; cecae46 passed in 860 s on an otherwise idle machine, and earlier clean clones took 545 to 760 s (d6b7bb5: 560 s beside pass-8's ECO stage).
 
 ## Layout of the repository
 
@@ -92,7 +94,8 @@ make picture                  # the final layout's cells coloured by unit
 - Two clock gates take their enables from the R channel inputs (`u_fetch.u_ingress_gate` and `u_fetch.u_error_gate`), unlike the specification's rule that a gate's enable comes from a register or one gate after one. Timing meets, but the error gate's enable was the worst path after the tree in cts-8 (+63.2 ps), so registering the response ahead of it is the first RTL change that a report would justify.
 - The tree by region puts `core_clk`'s root beside its pin at the middle of the north edge and a trunk along the top of the band, so its mean arrival at SS is 541.8 ps in pass-8 against 486.8 ps for the old tree in pass-2n. The 5% derates on that latency cost paths between regions setup at SS and inputs hold at FF, and the west column's `score_in` stems held about 3,200 hold buffers in pass-5.
 - With the RC fit now absorbing routed length, the placement estimate is more pessimistic than before the fit. pass-5's placement meets the +120 ps margin (+125.7 ps, the scheduler's pointer checks) only since the R pins were spread, which moved the fetch ring pointer (+51.1 ps in pass-4) off the gap's west corner. Every input stem needs 20 to 40 ps of hold delay at FF against the mean clock arrival, so the west column holds about 3,200 hold buffers on the `score_in` stems, and their delay at SS limits the tree stage. In pass-11 the tree and global-route stages put in 8,231 hold buffers, mostly on input stems: at FF an input counts from the budgets' reference pin on the early side and its register captures on the late side, with no reconvergence credit for the 176 ps of trunk that both clock paths share, so a west-column score input needs about 60 ps of stem (`runs/pass-11.rst`).
-- The stage margins after placement (+120 ps), the tree (+80 ps) and the global route (+40 ps) are missed in pass-14's databases, which pass-15 carries: +75.2 ps, -0.4 ps and +27.7 ps, all on the allocation path into `u_fetch.ring_tail_q` (the stage_margins check of pass-15; pass-13's placement gave +119.6 ps on the same path). Why pass-14's placement lost 44 ps on it was not read. Its tree came out 130 ps later at SS than pass-13's (mean 728.7 ps against 598.2 ps), because the tree builder's latest register was 152.7 ps above its mean against 99.4 ps, and the balancing passes raise every branch to the latest; which branch came out late was not read. The two runs' netlists differ by two gates in the register block, and their placements and clock gate clones differ. pass-13 gave +68.6 ps after the tree, and pass-8 +55.7 ps, on the core reset synchronizer's path into a clock gate enable 270 um away. Clock gate enables computed a cycle earlier in the RTL, or a registered copy of the reset for each region, are the candidates for the older limit; a tree whose latest branch is bounded is needed for the new one.
+- The stage margin after the tree (+80 ps) is missed in pass-16 (+53.4 ps, 2.3 ps under the release's +55.7 ps) on the allocation path into `u_fetch.ring_tail_q[0]`, whose launch register is clocked 84 ps after its capture register and carries three hold buffers; why the two lie that far apart after the balance was not read. The tree builder's latest registers are bank 0's read sideband in the band's centre, 158.9 ps above its mean, on the same gated subtree as bank 0's data registers 40 to 120 um west, and the balance raises every branch to them (mean 659.7 ps at SS). Cloning that gate for its distant registers is the candidate; it was not tried. Placement (+121.0 ps) and global route (+58.4 ps) meet their margins in pass-16. pass-14's placement had lost 44 ps because global placement weighted the scan enable pins (-761 ps in the flow view) and the map copies drew the allocation logic into bank 0's channel; both are mended in the flow. The placed register paths still move by about 30 ps between placements that differ only a little (`runs/pass-16.rst`, trials t1 to t2d).
+- The four core handshake outputs are held low through a gate from `core_rst_n`, which has no budget: the SDC bounds those paths by one `core_clk` period less each output's budget, so at the receiver they are low from an edge that comes at least 1.0 ns after `core_rst_n` falls at the pin. The bench's trials, with `core_rst_n` falling 0.5 to 0.95 ns before the edge, check the RTL's behaviour and not that timing.
 - The ECO stage repairs hold to 12 ps on the detailed route's extraction and then routes every net again from its guide, the clock nets included, which takes about as long as the first detailed route (1 h 18 min on 14 threads in pass-15, for 2,491 hold buffers). The faults that stopped it earlier are fixed and recorded in `runs/eco.rst`, `runs/pass-7.rst` and `runs/pass-9.rst`. It checks slew only on the nets that its round changes, so its route of the whole block can push an unchanged net over the limit, as it did in pass-15 (one pin at 0.3229 ns); `flow/route_slew.tcl` now repairs such pins after it, and then routes the block again too. Neither step can route only the changed nets: in pass-14 the ECO stage's incremental mode (`ECO_INCREMENTAL_NETS`) stopped three times on pins without an access point (DRT-1231), and in pass-15 the slew step's incremental route of six nets met about 1,400 router violations far from them in its first pass, whether the other nets' guides were set aside or kept. Why the router finds violations on a route that it left clean, and that the deck passes, was not found; both modes are off (`flow/config.mk`).
 - A full run is long. On the machine of pass-14 and pass-15 the stages up to the ECO stage took 3 h 17 min, the ECO stage 1 h 32 min, the slew step's route of the whole block about as long when it has a pin to repair, and the final stage with sign-off and the own checks about one hour, about 7.5 hours in all. A hold margin at the global-route stage that covers the detailed route's drop would cost about 9,500 buffers (trial grt-m20).
 - drt-6's GDS lacked 15 M2 pieces of its database, because KLayout's DEF reader joins a route's 3 nm end segment into the segment before it and loses the extension at the joint. The final stage therefore writes those segments as paths of their own in the DEF (`flow/final_def_stubs.tcl`), which restored all 15 in a GDS streamed from so6's DEF. On pass-7's route it found no such segment.
