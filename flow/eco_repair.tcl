@@ -211,6 +211,40 @@ proc eco_repair_hold {hold_cell margin_ps setup_room_ps} {
   return $added
 }
 
+# Give a buffer to every output port that shares its net with logic, as the flow's port
+# buffering does. A port on a net of its own, from a buffer or a tie cell, is left as it is.
+proc eco_buffer_ports {master} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set added 0
+  foreach port [$block getBTerms] {
+    if {[$port getSigType] ne "SIGNAL" || [$port getIoType] ne "OUTPUT"} continue
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getITermCount] + [$net getBTermCount] <= 2} continue
+    set name "[string map {[ _ ] {}} [$port getName]]_port_buffer"
+    set inst [odb::dbInst_create $block $master $name]
+    lassign [$port getFirstPinLocation] placed x y
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set port_net [odb::dbNet_create $block "${name}_net"]
+    $port disconnect
+    $port connect $port_net
+    if {[$port getIoType] eq "INPUT"} {
+      [$inst findITerm A] connect $port_net
+      [$inst findITerm Y] connect $net
+    } else {
+      [$inst findITerm A] connect $net
+      [$inst findITerm Y] connect $port_net
+    }
+    puts "eco: [$port getName] shared its net with logic, port buffer $name added"
+    incr added
+  }
+  puts "eco: $added port buffers added"
+  return $added
+}
+
 # Pins that the detailed router reported without an access point, from the stage's log
 proc eco_pins_without_access {log_file} {
   set pins {}

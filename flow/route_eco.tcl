@@ -43,11 +43,13 @@ set before_cells [eco_cell_snapshot]
 # Repair inside an incremental global route, so that the changed nets get new guides
 global_route -start_incremental
 
-# Slew first, then hold with the hold buffers, both on the extraction, with scan_enable free
+# Port buffers first, where a port meets logic directly, then slew, then hold with the hold
+# buffers, both on the extraction, with scan_enable free
 # so that shift gets hold repair too. The route's setup slack is left as it stands; a hold
 # buffer goes only where the endpoint's setup slack has room for it.
 est::set_parasitics_src placement
 set hold_cell [lindex [exec cat $::env(FLOW_TECH_DIR)/hold_buffers.txt] 0]
+eco_buffer_ports [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 eco_repair_slew $reports/5_2_route_eco_slew.rpt BUFx6f_ASAP7_75t_L 30.0 8
 eco_repair_hold $hold_cell $::env(ECO_HOLD_MARGIN) 40.0
 report_check_types -max_slew -max_capacitance -violators > $reports/5_2_route_eco_limits.rpt

@@ -182,13 +182,19 @@ proc scan_port_y { block port_name } {
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Buffer the scan ports like scan_enable, if the flow buffered it
+# Buffer the scan ports like the other data inputs, if the flow buffered them. scan_enable is no
+# guide: global_place_pre.tcl holds it at 0 during global placement, and the flow then leaves it
+# unbuffered until the placement repair (pass-16, whose scan_out[0] to [2] met logic directly).
 set buffer_master NULL
-set enable_net [[$block findBTerm scan_enable] getNet]
-if { [$enable_net getITermCount] == 1 } {
-  set enable_load [[lindex [$enable_net getITerms] 0] getInst]
-  if { [scan_is_buffer $enable_load] } {
-    set buffer_master [$enable_load getMaster]
+foreach port [$block getBTerms] {
+  if {[$port getIoType] ne "INPUT" || [$port getSigType] ne "SIGNAL"} continue
+  if {[regexp {^(scan_|test_mode$|core_clk$|hclk$)} [$port getName]]} continue
+  set port_net [$port getNet]
+  if {$port_net eq "NULL" || [$port_net getITermCount] != 1} continue
+  set port_load [[lindex [$port_net getITerms] 0] getInst]
+  if {[scan_is_buffer $port_load]} {
+    set buffer_master [$port_load getMaster]
+    break
   }
 }
 
