@@ -196,8 +196,23 @@ The run
    * - ECO stage
      - ed5576a, then 7f9f205 in the clone
      - 00:22
+     - 1 h 7 min (its route 1 h 0 min 30 s, peak 39.8 GB)
+     - 3,610 hold buffers, 12 stronger drivers and 11 buffers for slew; full route of 91,745 nets, 0 violations after 6 passes, 1.0652 m of wire; hold +8.0 ps at FF, +9.8 ps at SS; 89,973 cells
+   * - slew step
+     - 7f9f205
+     - 01:29
+     - 12 s
+     - 0 pins over the slew limit on the ECO stage's extraction, nothing changed
+   * - final stage, sign-off, own checks
+     - 7f9f205
+     - 01:30
+     - about 50 min
+     - SIGNOFF FAIL on electrical and clocks; own checks 6 pass, 4 fail
+   * - ECO stage again, from the saved detailed route (``make route-eco``, then ``make signoff``)
+     - 8e52850, in a copy of the build folder
+     - 01:46
      - running when this was written
-     - 3,610 hold buffers, 12 stronger drivers and 11 buffers for slew, full route of 91,745 nets
+     - 5 output port buffers, 3,638 new or resized cells, full route of 91,750 nets
 
 The stage figures in the table are the flow's own. The stage_margins timing of
 the databases, read with the SDC of 7f9f205 (``func``, SS):
@@ -263,14 +278,61 @@ route's ECO stage, which reads the SDC again. Its report of the detailed route
 egress valids, not the route's timing. The ECO stage repairs slew and hold
 only, and its hold repair found no endpoint blocked by setup slack
 (``0 endpoints left for lack of setup slack``). The clone was advanced to
-7f9f205 during the ECO stage's route, before any later step reads the SDC.
+7f9f205 during the ECO stage's route, before any later step reads the SDC, so
+the ECO stage's own report after its route (``5_2_route_eco: func setup WNS
+-474.2 ps``) carries the same fault.
+
+The ECO stage's clock check of its extraction found one net with a pin at
+68.6 ps at SS, over the 60 ps clock-path aim::
+
+   clock_clone: 13078 clock network load pins measured, 1 nets with a pin over 60.0 ps at the slow corner, worst pin 68.6 ps
+
+Sign-off of the first ECO route
+-------------------------------
+
+``signoff run --record`` from ``make signoff`` at 7f9f205 gave **SIGNOFF
+FAIL**: 25 checks pass and two fail::
+
+   FAIL  electrical   12 of 13 items passed, 313 s
+           fail port_buffers: 3 ports meet logic with no buffer or pad between: scan_out[0], scan_out[1], scan_out[2]
+   FAIL  clocks       14 of 16 items passed, 1801 s
+           fail slew/func/TT: 64.213 ps (at most 60), g_port[2].u_port.valid_q$_SDFF_PN0_/CLK; 1 of 10293 pins over
+
+Everything else passes: setup +48.0 ps at SS in func, hold +9.4 ps at FF,
++10.1 ps at SS and +12.9 ps at TT, port skew 33.7 ps, IR drop 1.91%, power
+112.4 mW, 1.0652 m of wire, and the bench, gate-level simulation, equivalence,
+RTL match, mutants (the same two survivors), crossings, DRC and routing.
+
+The scan ports are a fault of ac25e57. The scan stitch buffers the scan ports
+with the master of ``scan_enable``'s port buffer, and with ``scan_enable`` held
+at 0 during global placement the flow left it unbuffered (10,372 pins on the
+port's net after t2c's global placement, one BUFx8 after t2a's), so each
+chain's last flop drove its ``scan_out`` port on its functional net. The stitch
+now takes the master of any data input's port buffer, and the ECO stage gives
+a buffer to every output port that shares its net with logic (8e52850). On
+the saved detailed route it finds ``scan_out[0]``, ``[1]``, ``[2]``, ``[4]``
+and ``[15]``, and the ECO stage was started again from there.
+
+The clock pin over the limit is port 2's valid register, at 68.6 ps at SS on
+the ECO stage's own measure and 64.2 ps at TT in sign-off. The ECO stage
+reports such pins but does not repair them, and neither does the slew step,
+which repairs data pins only, so the ECO stage's second run will meet it
+again. A repair of that leaf net, followed by a route of the block, is the
+next work.
+
+The own checks of the same database: scan shift (16 chains), four-state
+simulation, SLVT share (1.43%), utilization (46.47%) and release loop
+(+232.7 ps) pass. Stage margins fail on the tree (+53.4 ps, with placement
++121.0 ps, global route +58.4 ps and sign-off +48.0 ps), RC correlation on 100
+of the 500 worst endpoints beyond 30 ps (worst 79.1 ps, wire capacitance
+-1.08%), clock slew on the same pin (68.1 ps at SS) and the RC fit on the
+clock's vertical resistance (8.5% off).
 
 What was not run
 ----------------
 
-When this record was written, pass-16's ECO stage was routing. The slew step,
-the final stage, sign-off, the own checks, ``make views`` and
-``make check-views`` had not run on it, so the present RTL has no sign-off.
-The stage figures above come from the project's stage_margins timing run by
-hand on each database, not from the own check, which runs at the end of
-``make signoff``.
+When this record was written, the ECO stage's second run was routing. Its
+sign-off, own checks, ``make views`` and ``make check-views`` had not run, so
+the present RTL has no sign-off. The stage figures above come from the
+project's stage_margins timing run by hand on each database and agree with the
+own check's.

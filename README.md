@@ -12,7 +12,7 @@ Release 1.0 is commit 6d6a4c1, built by run pass-8 from a clean clone with an em
 
 The design has changed since the release: `hreadyout` and `hresp` are forced high and low while `hresetn` is low, and each synchronizer's stages are stitched consecutively in stage order. Its run is pass-15 (`runs/pass-15.rst`): `make signoff` from a clean clone of 406d65a with an empty build folder built the netlist, placement, tree, global route and detailed route (pass-14, `runs/pass-14.rst`), and the ECO stage and sign-off were then run again from that detailed route's saved database with the ECO settings of cf1a905 (`make route-eco`, a full route after 2,491 hold buffers, 0 violations). Sign-off of that route gave **SIGNOFF FAIL** on one pin: `_076965_/A` at 0.3229 ns of slew at SS, over 0.32 ns, on a net that the ECO stage's route moved but its round had not changed; every other check passed, with setup +35.1 ps at SS and hold +6.1 ps at FF. The flow now repairs such pins after the ECO stage (`flow/route_slew.tcl`, commit 4340f7f): in pass-15 it put one repeater on that net, made its flop SDFHx2 and routed the block again from its guides (0 violations after 9 passes). Sign-off of that route, `signoff run --record` from `make signoff` at 4340f7f, gives **SIGNOFF PASS**: 27 checks pass, with setup +33.2 ps at SS, hold +7.7 ps at FF, the worst data slew 0.314 ns at SS against 0.32 ns, and 112.5 mW. Its figures are in `runs/signoff.csv` and its worst paths in `runs/worst-paths.txt`.
 
-The RTL has changed again since pass-15, so pass-15's sign-off is of the earlier RTL and **the present RTL is not signed off**. `desc_ready`, `m_axi_arvalid`, `m_axi_rready` and every egress valid now pass one gate with `core_rst_n`, so that they are low at the first `core_clk` edge of a core reset (77e552a, with the bench's core reset trials in 99d5b9a and the SDC bound of 7f9f205). The placement stage holds `scan_enable` at 0 for global placement's net weights, fixes the working copies of the group maps and limits in the centre gap and puts those gates at their pins (ac25e57). Their run is pass-16 (`runs/pass-16.rst`): placement, tree, global route and detailed route are done, and its ECO stage, sign-off, own checks and views had not run when this was written. Its stage margins are in the table below.
+The RTL has changed again since pass-15, so pass-15's sign-off is of the earlier RTL and **the present RTL is not signed off**. `desc_ready`, `m_axi_arvalid`, `m_axi_rready` and every egress valid now pass one gate with `core_rst_n`, so that they are low at the first `core_clk` edge of a core reset (77e552a, with the bench's core reset trials in 99d5b9a and the SDC bound of 7f9f205). The placement stage holds `scan_enable` at 0 for global placement's net weights, fixes the working copies of the group maps and limits in the centre gap and puts those gates at their pins (ac25e57). Their run is pass-16 (`runs/pass-16.rst`). Its first sign-off, of the ECO stage's route at 7f9f205, gave **SIGNOFF FAIL** on two checks: three `scan_out` ports met logic without a port buffer, a fault of the placement change that 8e52850 mends, and one clock pin (port 2's valid register) had 64.2 ps of slew at TT against 60 ps, which no step after the global route repairs. The other 25 checks passed, with setup +48.0 ps at SS and hold +9.4 ps at FF. The ECO stage is being run again from the saved detailed route with the port buffers, and the clock pin is still open. Its stage margins are in the table below.
 
 No metal-only or RTL patch was made for either mend: each went through a new run, so no patch script stands in the tree. The runs table in `runs/README.rst` has every run. The outline is fixed: a 293.76 x 146.88 um die (43,147 um2) at 46.3% starting utilization (`flow/outline.mk`).
 
@@ -52,7 +52,7 @@ The project needs the installed `signoff` command, which is its sign-off: only S
 .ci/run
 ```
 
-It runs `make ci`: `signoff run --only lock,design,bench,coverage,mutants` side by side with the flow through global placement, then, on that placement legalized where it stands, the flow's checks (unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies), `signoff run --early` and the floorplan and scan check, within 8 threads in all. A clean clone of commit ed5576a, with an empty HOME, passed in 666 s beside pass-16's tree stage (the same two mutant survivors); its predecessor ac25e57 failed signoff's sdc check on `core_rst_n` in `signoff run --early`, which ed5576a mended. A clean clone of commit 7198307, with an empty HOME, passed in 732 s beside pass-15's final stage and sign-off (the same two mutant survivors as before). A clean clone of commit 4cb5582 passed in 874 s beside pass-14's placement and tree stages. A clean clone of commit 1aed2c9, with an empty HOME, passed in 1,665 s beside pass-13's synthesis and placement and the trial grt-fast; aaa4d35 passed in 1,601 s beside pass-13's tree stage (the commits between them change the global-route stage's script and run records, which CI does not read); 618d8ea passed in 1,329 s with nothing else heavy on the machine; the later commits change the ECO stage's hold repair and records, which CI does not run. A clean clone of commit f1e3965, with an empty HOME, passed in 896 s beside the tree stage of run pass-10, which a shutdown of the machine later stopped; b26fa94 passed in 1,138 s beside pass-11's synthesis and placement; the one-hot slot copy passed in 1,636 s beside pass-11's global-route stage, from a clone that differs from 2296830 only in the global-route stage's script and two run records, which CI does not read; cecae46 passed in 860 s on an otherwise idle machine, and earlier clean clones took 545 to 760 s (d6b7bb5: 560 s beside pass-8's ECO stage).
+It runs `make ci`: `signoff run --only lock,design,bench,coverage,mutants` side by side with the flow through global placement, then, on that placement legalized where it stands, the flow's checks (unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies), `signoff run --early` and the floorplan and scan check, within 8 threads in all. A clean clone of commit c42ca66, with an empty HOME, passed in 610 s beside pass-16's final stage and sign-off. A clean clone of commit ed5576a, with an empty HOME, passed in 666 s beside pass-16's tree stage (the same two mutant survivors); its predecessor ac25e57 failed signoff's sdc check on `core_rst_n` in `signoff run --early`, which ed5576a mended. A clean clone of commit 7198307, with an empty HOME, passed in 732 s beside pass-15's final stage and sign-off (the same two mutant survivors as before). A clean clone of commit 4cb5582 passed in 874 s beside pass-14's placement and tree stages. A clean clone of commit 1aed2c9, with an empty HOME, passed in 1,665 s beside pass-13's synthesis and placement and the trial grt-fast; aaa4d35 passed in 1,601 s beside pass-13's tree stage (the commits between them change the global-route stage's script and run records, which CI does not read); 618d8ea passed in 1,329 s with nothing else heavy on the machine; the later commits change the ECO stage's hold repair and records, which CI does not run. A clean clone of commit f1e3965, with an empty HOME, passed in 896 s beside the tree stage of run pass-10, which a shutdown of the machine later stopped; b26fa94 passed in 1,138 s beside pass-11's synthesis and placement; the one-hot slot copy passed in 1,636 s beside pass-11's global-route stage, from a clone that differs from 2296830 only in the global-route stage's script and two run records, which CI does not read; cecae46 passed in 860 s on an otherwise idle machine, and earlier clean clones took 545 to 760 s (d6b7bb5: 560 s beside pass-8's ECO stage).
 
 ## Layout of the repository
 
