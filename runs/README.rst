@@ -700,7 +700,7 @@ decided.
      - -
      - `pass-16.rst`_
    * - pass-16
-     - t2c's build continued with make signoff from the tree stage (clone at ac25e57, advanced to ed5576a before the global route and to 7f9f205 during the ECO stage); tree 44 min, global route 22 min, detailed route 1 h 2 min, ECO stage 1 h 7 min (3,610 hold buffers, full route 0 violations after 6 passes); SIGNOFF FAIL on electrical (three scan_out ports without a port buffer) and clocks (64.2 ps at TT at port 2's valid register); the ECO stage run again at 8e52850 from the saved detailed route, running when recorded
+     - t2c's build continued with make signoff from the tree stage (clone at ac25e57, advanced to ed5576a before the global route and to 7f9f205 during the ECO stage); tree 44 min, global route 22 min, detailed route 1 h 2 min, ECO stage 1 h 7 min (3,610 hold buffers, full route 0 violations after 6 passes); SIGNOFF FAIL on electrical (three scan_out ports without a port buffer) and clocks (64.2 ps at TT at port 2's valid register); the ECO stage run again at 8e52850 from the saved detailed route, ended by the kernel for memory in its route's first pass (run beside the own checks)
      - +121.0 placement, +53.4 tree, +58.4 global route (func, SS, stage_margins timing with the SDC of 7f9f205); +48.0 at sign-off
      - 0
      - -25.7 FF after the tree stage; +5.0 FF, +5.0 SS after the global-route stage; +9.4 FF, +10.1 SS, +12.9 TT at sign-off

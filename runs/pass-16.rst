@@ -211,8 +211,8 @@ The run
    * - ECO stage again, from the saved detailed route (``make route-eco``, then ``make signoff``)
      - 8e52850, in a copy of the build folder
      - 01:46
-     - running when this was written
-     - 5 output port buffers, 3,638 new or resized cells, full route of 91,750 nets
+     - stopped at 02:22
+     - 5 output port buffers, 3,638 new or resized cells; the kernel ended the router for memory (39.3 GB) in its first pass
 
 The stage figures in the table are the flow's own. The stage_margins timing of
 the databases, read with the SDC of 7f9f205 (``func``, SS):
@@ -311,12 +311,20 @@ chain's last flop drove its ``scan_out`` port on its functional net. The stitch
 now takes the master of any data input's port buffer, and the ECO stage gives
 a buffer to every output port that shares its net with logic (8e52850). On
 the saved detailed route it finds ``scan_out[0]``, ``[1]``, ``[2]``, ``[4]``
-and ``[15]``, and the ECO stage was started again from there.
+and ``[15]``, and the ECO stage was started again from there, in a copy of
+the build folder. Its router was ended by the kernel for memory at 02:22, in
+its first pass, while the first sign-off's own checks ran side by side on the
+same machine::
+
+   Out of memory: Killed process 31350 (openroad.bin) total-vm:40508100kB, anon-rss:39340672kB
+
+A detailed route needs about 40 GB of the machine's 47 GB and must run alone,
+as the flow's settings say. The ECO stage's second run has to be made again.
 
 The clock pin over the limit is port 2's valid register, at 68.6 ps at SS on
 the ECO stage's own measure and 64.2 ps at TT in sign-off. The ECO stage
 reports such pins but does not repair them, and neither does the slew step,
-which repairs data pins only, so the ECO stage's second run will meet it
+which repairs data pins only, so a second run of the ECO stage will meet it
 again. A repair of that leaf net, followed by a route of the block, is the
 next work.
 
@@ -331,8 +339,8 @@ clock's vertical resistance (8.5% off).
 What was not run
 ----------------
 
-When this record was written, the ECO stage's second run was routing. Its
-sign-off, own checks, ``make views`` and ``make check-views`` had not run, so
-the present RTL has no sign-off. The stage figures above come from the
+The ECO stage's second run did not finish (above), so its sign-off, own
+checks, ``make views`` and ``make check-views`` have not run, and the present
+RTL has no sign-off. The stage figures above come from the
 project's stage_margins timing run by hand on each database and agree with the
 own check's.
