@@ -2,7 +2,8 @@
 #
 # Reads 5_2_route.odb and its extraction 5_2_route_drt.spef, both written by route_names.tcl,
 # and writes 5_2_route.odb again, from which the flow goes on to the filler cells. One round:
-# repair slew and hold on the extraction (eco_repair.tcl), legalize the new and resized cells
+# clone the clock drivers of tree pins over the slew aim, then repair slew and hold on the
+# extraction (eco_repair.tcl), legalize the new and resized cells
 # with every other cell locked, route the changed nets again globally, then in detail, and
 # report on a new extraction. Before the detailed route, the changed nets' slew is checked on
 # the new global route and repaired there. Every net, the clock nets too, is routed again in
@@ -30,11 +31,7 @@ foreach corner {slow fast} {
 source $flow_dir/stage_report.tcl
 report_stage 5_2_route_eco_before
 
-# Report the clock network's load pins over the 60 ps clock-path limit at the slow corner on the
-# extraction, which the timer's slew report leaves out. This stage repairs none of them: a clone
-# made here would reach the final route without a hold repair on its own extraction.
 source $flow_dir/clock_clone.tcl
-clock_clone_over 60.0 $reports/5_2_route_eco_clock_slew_before.rpt
 source $flow_dir/eco_repair.tcl
 
 # Remember every cell's master
@@ -43,11 +40,25 @@ set before_cells [eco_cell_snapshot]
 # Repair inside an incremental global route, so that the changed nets get new guides
 global_route -start_incremental
 
-# Port buffers first, where a port meets logic directly, then slew, then hold with the hold
+# Split each clock network net with a load pin over ECO_CLOCK_SLEW_AIM (54 ps, the tree and
+# global-route stages' aim) at the slow corner on the extraction between its driver and a clone
+# (clock_clone.tcl), ahead of the hold repair, so that hold is repaired on the new clock
+# arrivals. The timer's slew report leaves the clock-path limit of 60 ps out, and no earlier
+# stage sees the detailed route's wires: on pass-16 the extraction put one register's clock pin,
+# 35 um from its leaf buffer (a BUFx24 with 12 loads), at 63.8 ps, and sign-off's own extraction
+# put it at 64.2 ps at TT, over the limit. The two changed nets take placement estimates.
+est::set_parasitics_src placement
+set clock_aim 54.0
+if {[env_var_exists_and_non_empty ECO_CLOCK_SLEW_AIM]} {
+  set clock_aim $::env(ECO_CLOCK_SLEW_AIM)
+}
+set clock_clones [clock_clone_repair_nets [clock_clone_over $clock_aim $reports/5_2_route_eco_clock_slew_before.rpt]]
+puts "route_eco: [llength $clock_clones] clock drivers cloned or moved"
+
+# Port buffers, where a port meets logic directly, then slew, then hold with the hold
 # buffers, both on the extraction, with scan_enable free
 # so that shift gets hold repair too. The route's setup slack is left as it stands; a hold
 # buffer goes only where the endpoint's setup slack has room for it.
-est::set_parasitics_src placement
 set hold_cell [lindex [exec cat $::env(FLOW_TECH_DIR)/hold_buffers.txt] 0]
 eco_buffer_ports [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 eco_repair_slew $reports/5_2_route_eco_slew.rpt BUFx6f_ASAP7_75t_L 30.0 8
