@@ -708,6 +708,15 @@ decided.
      - 0 after 8 passes (1 h 2 min on 14 threads)
      - 86,352 cells and macros, 22,817.5 um2, 55.3% of the core after the global-route stage
      - `pass-16.rst`_
+   * - pass-16e
+     - pass-16's saved detailed route through the ECO stage again at 0509a1b (make route-eco, in a copy of the build folder): 2 clock drivers cloned, 5 output port buffers, 3,610 hold buffers, full route 0 violations after 8 passes (1 h 17 min); the slew step repaired 2 pins and routed the block again (0 violations, 1 h 15 min), which left 9 other pins over 320 ps (worst 327.9 ps), so it stopped; no sign-off
+     - ECO stage's own report only (its func figure carries the tree-era input delay on core_rst_n; pass-16.rst)
+     - -
+     - +4.2 FF, +7.3 SS after the ECO stage; +5.2 FF, +9.0 SS after the slew step
+     - -
+     - 0 after 8 passes (ECO stage), 0 (slew step)
+     - 89,981 cells and macros, 23,083.9 um2, 55.9% of the core after the slew step
+     - `pass-16.rst`_
 
 .. _trial-synthesis.rst: trial-synthesis.rst
 .. _clock-tree.rst: clock-tree.rst

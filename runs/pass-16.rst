@@ -213,6 +213,21 @@ The run
      - 01:46
      - stopped at 02:22
      - 5 output port buffers, 3,638 new or resized cells; the kernel ended the router for memory (39.3 GB) in its first pass
+   * - ECO stage a third time (``make route-eco``), in the same copy
+     - c613094
+     - 02:54
+     - ended at the end of a working session, in its extraction
+     - nothing written
+   * - ECO stage a fourth time (``make route-eco``), in the same copy (pass-16e)
+     - 0509a1b
+     - 03:11
+     - 1 h 25 min (its route 1 h 17 min 35 s on 14 threads, peak 39.7 GB)
+     - 2 clock drivers cloned, 5 output port buffers, 12 stronger drivers and 11 buffers for slew, 3,610 hold buffers; full route of 91,752 nets, 0 violations after 8 passes, 1.0677 m of wire; hold +4.2 ps at FF, +7.3 ps at SS; worst clock pin 48.7 ps at SS; 2 data pins over 320 ps; 89,980 cells
+   * - slew step (pass-16e)
+     - 0509a1b
+     - 04:40
+     - 1 h 23 min (its route 1 h 15 min 9 s on 14 threads, peak 40.0 GB)
+     - 1 stronger driver and 1 buffer on the net of the 2 pins (329.8 and 322.2 ps); full route of 91,701 nets, 0 violations; the new extraction puts 9 other pins over 320 ps (worst 327.9 ps), so the step stopped with an error and wrote no filler cells; hold +5.2 ps at FF, +9.0 ps at SS
 
 The stage figures in the table are the flow's own. The stage_margins timing of
 the databases, read with the SDC of 7f9f205 (``func``, SS):
@@ -262,25 +277,46 @@ The tree stage's worst path is the allocation path again, at +53.4 ps, 2.3 ps
 under pass-8's +55.7 ps and 26.6 ps under the +80 ps margin. Its launch
 register ``u_tracker.slot_busy[0]`` is clocked at 699.0 ps and its capture
 register ``u_fetch.ring_tail_q[0]`` at 615.3 ps on the placement estimate, and
-three hold buffers (70 ps) stand after the launch register. Why the two lie
-84 ps apart after a balance that left every register within 16 ps of the mean
-was not read. The global-route stage repairs the path to +58.4 ps.
+three hold buffers (70 ps) stand after the launch register. The 83.7 ps
+between the two is mostly the SDC's 5% on-chip variation, not imbalance. The
+two clock paths part at the trunk's centre buffer. Below it the launch path
+has 520.4 ps of late-derated delay (495.6 ps underated) and the capture path
+460.3 ps of early-derated delay (484.5 ps underated), so the registers lie
+11.1 ps apart, inside the balance's window. Of the rest, 23.6 ps is the
+derate on the shared path, which the reconvergence credit returns, and 49.0 ps
+is the derate on the 480 to 500 ps of tree that the two paths do not share.
+Every path between two regions pays about 10% of the latency below the centre
+buffer, and the balance sets that latency at the latest register: the
+balancing passes took the mean from 517.7 to 659.7 ps to meet bank 0's read
+sideband at +158.9 ps. Bringing those registers to the mean, as cloning their
+gate would, could lower the balanced mean by up to about 140 ps, worth about
+14 ps on such paths. This is reasoning from the figures above; no run tried
+it. The figures come from ``report_checks -format full_clock_expanded`` on the
+tree stage's database, on placement estimates at SS. The global-route stage
+repairs the path to +58.4 ps.
 
 The SDC during the run
 ----------------------
 
 The synthesis, floorplan, placement and tree stages ran with ``core_rst_n``
 as a ``core_clk`` input with a budget of 0 (ac25e57). The clone was advanced
-to ed5576a before the global-route stage, which reads the SDC that the tree
-stage wrote, so the first change of the bound touched only the detailed
-route's ECO stage, which reads the SDC again. Its report of the detailed route
-(``5_2_route_drt: func setup WNS -466.3 ps``) is that bound's failure on the
-egress valids, not the route's timing. The ECO stage repairs slew and hold
-only, and its hold repair found no endpoint blocked by setup slack
-(``0 endpoints left for lack of setup slack``). The clone was advanced to
-7f9f205 during the ECO stage's route, before any later step reads the SDC, so
-the ECO stage's own report after its route (``5_2_route_eco: func setup WNS
--474.2 ps``) carries the same fault.
+to ed5576a before the global-route stage and to 7f9f205 during the ECO
+stage's route. The ECO stage's scripts load the database with the SDC that
+the tree stage wrote, which ``5_1_grt.sdc`` carries on, and then read the
+project's SDC on top of it. ``read_sdc`` adds to the constraints that are
+loaded, so in the ECO stage's timing ``core_rst_n`` keeps the input delay
+that ac25e57's SDC gave it, against the mean-arrival reference pin. Its
+reports of the detailed route (``5_2_route_drt: func setup WNS -466.3 ps``)
+and after its route (``5_2_route_eco: func setup WNS -474.2 ps``) are that
+input delay on the egress valid bounds, not the route's timing. A probe read
+pass-16's global-route database the same way. It times ``core_rst_n`` to
+``egress5_valid`` from the reference pin's clock arrival of 706.8 ps at SS,
+with 281.1 ps of data, against 420 ps. Sign-off reads the SDC alone and times
+the same path in the ECO stage's route at 244.5 ps of data against 420 ps
+(+175.5 ps). The ECO stage repairs slew and hold only. Hold from ``core_rst_n``
+is false into the synchronizer and has the whole data delay as margin into the
+outputs, so this reading should not change its repair. A run made at one
+commit writes ``5_1_grt.sdc`` from the same SDC, and does not meet this.
 
 The ECO stage's clock check of its extraction found one net with a pin at
 68.6 ps at SS, over the 60 ps clock-path aim::
@@ -319,14 +355,13 @@ same machine::
    Out of memory: Killed process 31350 (openroad.bin) total-vm:40508100kB, anon-rss:39340672kB
 
 A detailed route needs about 40 GB of the machine's 47 GB and must run alone,
-as the flow's settings say. The ECO stage's second run has to be made again.
+as the flow's settings say.
 
 The clock pin over the limit is port 2's valid register, at 68.6 ps at SS on
 the ECO stage's own measure and 64.2 ps at TT in sign-off. The ECO stage
 reports such pins but does not repair them, and neither does the slew step,
 which repairs data pins only, so a second run of the ECO stage will meet it
-again. A repair of that leaf net, followed by a route of the block, is the
-next work.
+again. The repair that followed is pass-16e, below.
 
 The own checks of the same database: scan shift (16 chains), four-state
 simulation, SLVT share (1.43%), utilization (46.47%) and release loop
@@ -336,11 +371,44 @@ of the 500 worst endpoints beyond 30 ps (worst 79.1 ps, wire capacitance
 -1.08%), clock slew on the same pin (68.1 ps at SS) and the RC fit on the
 clock's vertical resistance (8.5% off).
 
+The ECO stage with the clock clone (pass-16e)
+---------------------------------------------
+
+The ECO stage now splits each tree net with a load pin over 54 ps at SS on
+the detailed route's extraction between its driver and a clone, ahead of its
+hold repair (0509a1b). On pass-16's route it split two nets: port 2's valid
+register, 35 um from its leaf buffer (a BUFx24 with 12 loads), at 63.8 ps, and
+one load of a slew buffer's net at 58.3 ps::
+
+   clock_clone: clknet_leaf_62_core_clk_band_branch_net_regs split, 1 of 12 loads to clkbuf_leaf_62_core_clk_band_branch_net_regs_clone0 at (115.5, 25.5) um
+   clock_clone: clock_slew_net29944 split, 1 of 7 loads to clock_slew29957_clone0 at (118.6, 31.7) um
+
+After its route, the worst tree pin is 48.7 ps at SS on the stage's own
+measure (``clock_clone: 13080 clock network load pins measured, 0 nets with a
+pin over 60.0 ps``), and the five output ports that shared their net with
+logic have port buffers. The stage's route left two data pins over 320 ps on
+one unchanged net (329.8 and 322.2 ps), which the slew step repaired. The
+slew step's full route then left nine other pins over the limit, on nets that
+neither step changed, from 320.1 to 327.9 ps::
+
+   _094752_/A1                           320.00  327.92   -7.92 (VIOLATED)
+   _090450_/A1                           320.00  327.90   -7.90 (VIOLATED)
+   place25164/A                          320.00  327.45   -7.45 (VIOLATED)
+
+So each full route of the block moves some unchanged nets by up to about
+10 ps of slew, and both steps repair only the pins already over the limit,
+with no margin. Another slew step would meet the same. A repair of every pin
+over an aim below the limit (about 300 ps at SS) before the route, which
+would cover that movement, is the candidate; it was not written or run.
+
 What was not run
 ----------------
 
-The ECO stage's second run did not finish (above), so its sign-off, own
-checks, ``make views`` and ``make check-views`` have not run, and the present
-RTL has no sign-off. The stage figures above come from the
-project's stage_margins timing run by hand on each database and agree with the
-own check's.
+pass-16e stopped in its slew step, so its final stage, sign-off, own checks,
+``make views`` and ``make check-views`` have not run, and the present RTL has
+no sign-off. The first sign-off above (of the route before the port buffers
+and the clock clone) is the latest sign-off of this RTL. The stage figures
+above come from the project's stage_margins timing run by hand on each
+database and agree with the own check's. The tree stage's skew figures come
+from one ``report_checks`` probe on its database; the cloning of bank 0's read
+gate was not tried.

@@ -12,7 +12,7 @@ Release 1.0 is commit 6d6a4c1, built by run pass-8 from a clean clone with an em
 
 The design has changed since the release: `hreadyout` and `hresp` are forced high and low while `hresetn` is low, and each synchronizer's stages are stitched consecutively in stage order. Its run is pass-15 (`runs/pass-15.rst`): `make signoff` from a clean clone of 406d65a with an empty build folder built the netlist, placement, tree, global route and detailed route (pass-14, `runs/pass-14.rst`), and the ECO stage and sign-off were then run again from that detailed route's saved database with the ECO settings of cf1a905 (`make route-eco`, a full route after 2,491 hold buffers, 0 violations). Sign-off of that route gave **SIGNOFF FAIL** on one pin: `_076965_/A` at 0.3229 ns of slew at SS, over 0.32 ns, on a net that the ECO stage's route moved but its round had not changed; every other check passed, with setup +35.1 ps at SS and hold +6.1 ps at FF. The flow now repairs such pins after the ECO stage (`flow/route_slew.tcl`, commit 4340f7f): in pass-15 it put one repeater on that net, made its flop SDFHx2 and routed the block again from its guides (0 violations after 9 passes). Sign-off of that route, `signoff run --record` from `make signoff` at 4340f7f, gives **SIGNOFF PASS**: 27 checks pass, with setup +33.2 ps at SS, hold +7.7 ps at FF, the worst data slew 0.314 ns at SS against 0.32 ns, and 112.5 mW. Its figures are in `runs/signoff.csv` and its worst paths in `runs/worst-paths.txt`.
 
-The RTL has changed again since pass-15, so pass-15's sign-off is of the earlier RTL and **the present RTL is not signed off**. `desc_ready`, `m_axi_arvalid`, `m_axi_rready` and every egress valid now pass one gate with `core_rst_n`, so that they are low at the first `core_clk` edge of a core reset (77e552a, with the bench's core reset trials in 99d5b9a and the SDC bound of 7f9f205). The placement stage holds `scan_enable` at 0 for global placement's net weights, fixes the working copies of the group maps and limits in the centre gap and puts those gates at their pins (ac25e57). Their run is pass-16 (`runs/pass-16.rst`). Its first sign-off, of the ECO stage's route at 7f9f205, gave **SIGNOFF FAIL** on two checks: three `scan_out` ports met logic without a port buffer, a fault of the placement change that 8e52850 mends, and one clock pin (port 2's valid register) had 64.2 ps of slew at TT against 60 ps, which no step after the global route repairs. The other 25 checks passed, with setup +48.0 ps at SS and hold +9.4 ps at FF. A second run of the ECO stage from the saved detailed route, with the port buffers, was ended by the kernel for memory when it was run beside the first sign-off's own checks, and has to be made again; the clock pin is still open. Its stage margins are in the table below.
+The RTL has changed again since pass-15, so pass-15's sign-off is of the earlier RTL and **the present RTL is not signed off**. `desc_ready`, `m_axi_arvalid`, `m_axi_rready` and every egress valid now pass one gate with `core_rst_n`, so that they are low at the first `core_clk` edge of a core reset (77e552a, with the bench's core reset trials in 99d5b9a and the SDC bound of 7f9f205). The placement stage holds `scan_enable` at 0 for global placement's net weights, fixes the working copies of the group maps and limits in the centre gap and puts those gates at their pins (ac25e57). Their run is pass-16 (`runs/pass-16.rst`). Its first sign-off, of the ECO stage's route at 7f9f205, gave **SIGNOFF FAIL** on two checks: three `scan_out` ports met logic without a port buffer, a fault of the placement change that 8e52850 mends, and one clock pin (port 2's valid register) had 64.2 ps of slew at TT against 60 ps, which no step after the global route repairs. The other 25 checks passed, with setup +48.0 ps at SS and hold +9.4 ps at FF. The ECO stage now also splits each tree net with a pin over 54 ps at SS on the route's extraction between its driver and a clone, ahead of its hold repair (0509a1b). Run again from pass-16's saved detailed route (pass-16e), it cloned two clock drivers, added five port buffers, and left the worst tree pin at 48.7 ps at SS on its own measure, but the slew step's full route of the block then left nine unchanged pins over 320 ps (worst 327.9 ps), so pass-16e stopped before its final stage and has no sign-off. Both steps repair only pins already over the limit, and each full route moves some unchanged nets by up to about 10 ps; a repair to an aim below the limit is the candidate and has not been written. Its stage margins are in the table below. The tree stage's miss is mostly on-chip variation: on the allocation path the two registers lie 11.1 ps apart, and the 5% derate on the 480 to 500 ps of tree that the paths do not share adds 49.0 ps (`runs/pass-16.rst`).
 
 No metal-only or RTL patch was made for either mend: each went through a new run, so no patch script stands in the tree. The runs table in `runs/README.rst` has every run. The outline is fixed: a 293.76 x 146.88 um die (43,147 um2) at 46.3% starting utilization (`flow/outline.mk`).
 
