@@ -97,6 +97,12 @@ export ECO_INCREMENTAL_NETS = 0
 # when it changes anything: in pass-15 its incremental route of six nets met about 1,400 router
 # violations away from them in its first pass.
 export SLEW_INCREMENTAL = 0
+# The ECO stage's slew repair on the extraction, and the slew step's repair once a pin is over
+# the 320 ps limit, take every pin over this aim (ps, at either corner), since each full route
+# moves the slew of nets that it does not change: in pass-16e the slew step repaired the two
+# pins over the limit, and its route put nine pins of other nets at 320.1 to 327.9 ps. On that
+# route's extraction 59 pins on 24 nets were over 300 ps, and 119 pins on 45 nets over 290 ps.
+export ECO_SLEW_AIM = 300
 
 # Final stage
 # final_def_stubs.tcl rewrites the short route ends of 6_final.def that the GDS stream would lose.

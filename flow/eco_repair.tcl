@@ -16,9 +16,19 @@ proc eco_iterm {name} {
   return [sta::sta_to_db_pin $pin]
 }
 
-# Pins over the slew limit at either corner, from the checker's own report
-proc eco_slew_pins {report} {
+# Pins over the slew limit at either corner, from the checker's own report. With an aim (ps),
+# the pins over the aim instead: the design's max_transition is set to the aim for the report,
+# since the timer takes the lower of it and each pin's Liberty limit (320 ps on this library's
+# data pins), and set back to 100,000 ps afterwards, where the Liberty limits govern again. The
+# SDC sets no design-wide max_transition, only the clock-path limit, which this leaves alone.
+proc eco_slew_pins {report {aim ""}} {
+  if {$aim ne ""} {
+    set_max_transition $aim [current_design]
+  }
   report_check_types -max_slew -violators > $report
+  if {$aim ne ""} {
+    set_max_transition 100000 [current_design]
+  }
   set channel [open $report]
   set pins {}
   foreach line [split [read $channel] "\n"] {
@@ -75,8 +85,8 @@ proc eco_centre {iterms} {
 # split_loads or more loads over the limit gets a buffer for each half of its loads, split
 # along the longer side; a net whose loads over the limit lie more than repeater_reach um
 # from the driver gets a repeater halfway to them.
-proc eco_repair_slew {report repeater_cell repeater_reach split_loads} {
-  return [eco_repair_slew_pins [eco_slew_pins $report] $repeater_cell $repeater_reach $split_loads]
+proc eco_repair_slew {report repeater_cell repeater_reach split_loads {aim ""}} {
+  return [eco_repair_slew_pins [eco_slew_pins $report $aim] $repeater_cell $repeater_reach $split_loads]
 }
 
 # The same repair for a list of pins, by the timer's or the database's name

@@ -98,10 +98,13 @@ define FLOW_ROUTE_ECO_RECIPE
 endef
 
 # The slew repair of the ECO stage's route (route_slew.tcl, which changes nothing when no pin is
-# over the limit), then the filler cells
+# over the limit), then the filler cells. It reads the route's extraction FLOW_SLEW_SPEF:
+# the ECO stage's, or 5_2_route_slew.spef when route-slew runs again on the slew step's own route.
+FLOW_SLEW_SPEF ?= 5_2_route_eco.spef
 define FLOW_ROUTE_SLEW_RECIPE
-	rm -f $(FLOW_RESULTS)/5_2_route_slew.spef $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc
-	$(if $(filter 1,$(FLOW_ECO)),$(FLOW_ORFS) NUM_CORES=$(FLOW_ROUTE_CORES) DONT_USE_CELLS="$(shell cat $(FLOW_TECH_DIR)/dont_use.txt)" RUN_SCRIPT=$(FLOW_DIR)/route_slew.tcl RUN_LOG_NAME_STEM=5_2_route_slew run)
+	rm -f $(if $(filter 5_2_route_slew.spef,$(FLOW_SLEW_SPEF)),,$(FLOW_RESULTS)/5_2_route_slew.spef) \
+	  $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc
+	$(if $(filter 1,$(FLOW_ECO)),$(FLOW_ORFS) NUM_CORES=$(FLOW_ROUTE_CORES) DONT_USE_CELLS="$(shell cat $(FLOW_TECH_DIR)/dont_use.txt)" SLEW_SPEF=$(FLOW_SLEW_SPEF) RUN_SCRIPT=$(FLOW_DIR)/route_slew.tcl RUN_LOG_NAME_STEM=5_2_route_slew run)
 	$(FLOW_ORFS) DONT_USE_CELLS="$(shell cat $(FLOW_TECH_DIR)/dont_use.txt)" do-5_3_fillcell do-5_route do-5_route.sdc
 endef
 
@@ -126,10 +129,10 @@ route-eco: flow-tech
 	rm -f $(FLOW_RESULTS)/6_final.odb
 	$(FLOW_ROUTE_ECO_RECIPE)
 
-# Run the slew repair and the filler cells again from the ECO stage's saved database
-# (5_2_route.odb and 5_2_route_eco.spef)
+# Run the slew repair and the filler cells again from the saved route (5_2_route.odb and its
+# extraction FLOW_SLEW_SPEF)
 route-slew: flow-tech
-	@for f in 5_2_route.odb 5_2_route_eco.spef 5_1_grt.sdc; do \
+	@for f in 5_2_route.odb $(FLOW_SLEW_SPEF) 5_1_grt.sdc; do \
 	  test -f $(FLOW_RESULTS)/$$f || { echo "route-slew: no $$f in $(FLOW_RESULTS)"; exit 1; }; done
 	rm -f $(FLOW_RESULTS)/6_final.odb
 	$(FLOW_ROUTE_SLEW_RECIPE)

@@ -55,13 +55,13 @@ if {[env_var_exists_and_non_empty ECO_CLOCK_SLEW_AIM]} {
 set clock_clones [clock_clone_repair_nets [clock_clone_over $clock_aim $reports/5_2_route_eco_clock_slew_before.rpt]]
 puts "route_eco: [llength $clock_clones] clock drivers cloned or moved"
 
-# Port buffers, where a port meets logic directly, then slew, then hold with the hold
-# buffers, both on the extraction, with scan_enable free
-# so that shift gets hold repair too. The route's setup slack is left as it stands; a hold
+# Port buffers, where a port meets logic directly, then slew (every pin over ECO_SLEW_AIM, below
+# the limit, since the route that follows moves every net), then hold with the hold buffers,
+# both on the extraction, with scan_enable free so that shift gets hold repair too. The route's setup slack is left as it stands; a hold
 # buffer goes only where the endpoint's setup slack has room for it.
 set hold_cell [lindex [exec cat $::env(FLOW_TECH_DIR)/hold_buffers.txt] 0]
 eco_buffer_ports [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-eco_repair_slew $reports/5_2_route_eco_slew.rpt BUFx6f_ASAP7_75t_L 30.0 8
+eco_repair_slew $reports/5_2_route_eco_slew.rpt BUFx6f_ASAP7_75t_L 30.0 8 $::env(ECO_SLEW_AIM)
 eco_repair_hold $hold_cell $::env(ECO_HOLD_MARGIN) 40.0
 report_check_types -max_slew -max_capacitance -violators > $reports/5_2_route_eco_limits.rpt
 

@@ -1,17 +1,20 @@
 # Slew repair on the ECO stage's route
 #
-# Reads 5_2_route.odb and its extraction 5_2_route_eco.spef, both written by route_eco.tcl. The
-# ECO stage checks slew only on the nets that its round changes, and its route of the whole
-# block moves every other net too: in pass-15 one load pin of an unchanged net came out at
-# 322.95 ps at the slow corner, over the 320 ps data slew limit, on an 86 um net from a scan
-# flop's QN. If the extraction shows no pin over the limit at either corner, this step changes
-# nothing and writes nothing. Otherwise it repairs those nets (eco_repair_slew_pins: a stronger
-# driver where one may be used, else a repeater halfway to the loads over the limit), legalizes
-# the new and resized cells with every other cell locked, routes the changed nets globally, and
-# routes in detail again: only the changed nets, while every other net keeps its wires and
-# guides, if SLEW_INCREMENTAL is 1, else every net from its guide, as the ECO stage does. It
-# then writes 5_2_route.odb and times the result on a new extraction, 5_2_route_slew.spef. It
-# stops with an error if the route leaves violations or a pin is still over the limit.
+# Reads 5_2_route.odb and the extraction of that route: 5_2_route_eco.spef, written by
+# route_eco.tcl, or the file that SLEW_SPEF names in the results folder (5_2_route_slew.spef
+# when this step runs again on its own route). The ECO stage checks slew only on the nets that
+# its round changes, and its route of the whole block moves every other net too: in pass-15 one
+# load pin of an unchanged net came out at 322.95 ps at the slow corner, over the 320 ps data
+# slew limit, on an 86 um net from a scan flop's QN. If the extraction shows no pin over the
+# limit at either corner, this step changes nothing and writes nothing. Otherwise it repairs
+# every net with a pin over ECO_SLEW_AIM (eco_repair_slew_pins: a stronger driver where one may
+# be used, else a repeater halfway to the loads over the aim), since its own route moves the
+# other nets as well, legalizes the new and resized cells with every other cell locked, routes
+# the changed nets globally, and routes in detail again: only the changed nets, while every
+# other net keeps its wires and guides, if SLEW_INCREMENTAL is 1, else every net from its
+# guide, as the ECO stage does. It then writes 5_2_route.odb and times the result on a new
+# extraction, 5_2_route_slew.spef. It stops with an error if the route leaves violations or a
+# pin is still over the limit.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
 set flow_dir $::env(FLOW_DIR)
@@ -23,20 +26,26 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 source $flow_dir/fastroute.tcl
+set input_spef 5_2_route_eco.spef
+if {[env_var_exists_and_non_empty SLEW_SPEF]} {
+  set input_spef $::env(SLEW_SPEF)
+}
 foreach corner {slow fast} {
-  read_spef -corner $corner $results/5_2_route_eco.spef
+  read_spef -corner $corner $results/$input_spef
 }
 source $flow_dir/stage_report.tcl
 source $flow_dir/eco_repair.tcl
 
-set pins [eco_slew_pins $reports/5_2_route_slew_before.rpt]
-puts "route_slew: [llength $pins] pins over the slew limit on the ECO stage's extraction"
-if {![llength $pins]} {
+set over_limit [eco_slew_pins $reports/5_2_route_slew_before.rpt]
+puts "route_slew: [llength $over_limit] pins over the slew limit on $input_spef"
+if {![llength $over_limit]} {
   exit 0
 }
+set pins [eco_slew_pins $reports/5_2_route_slew_aim.rpt $::env(ECO_SLEW_AIM)]
+puts "route_slew: [llength $pins] pins over the aim of $::env(ECO_SLEW_AIM) ps"
 
 # Repair on the extraction, inside an incremental global route so that the changed nets get
-# new guides. A repeater sits halfway between the driver and the loads over the limit when
+# new guides. A repeater sits halfway between the driver and the loads over the aim when
 # they lie more than 30 um away; the ECO stage's values are kept.
 set before_cells [eco_cell_snapshot]
 global_route -start_incremental
@@ -46,7 +55,7 @@ estimate_parasitics -placement
 set changed_insts [eco_cells_changed_since $before_cells]
 puts "route_slew: [llength $changed_insts] new or resized cells"
 if {![llength $changed_insts]} {
-  error "route_slew: the repair changed no cell for [llength $pins] pins over the slew limit"
+  error "route_slew: the repair changed no cell for [llength $pins] pins over the aim"
 }
 eco_legalize $changed_insts
 global_route -end_incremental -congestion_report_file $reports/congestion_slew.rpt
