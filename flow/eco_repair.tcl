@@ -238,6 +238,10 @@ proc eco_buffer_ports {master} {
     set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
+    # The net that keeps the logic must not keep the port's name (net_names.tcl)
+    if {[$net getName] eq [$port getName]} {
+      $net rename "[string map {[ _ ] {}} [$port getName]]_inner"
+    }
     set port_net [odb::dbNet_create $block "${name}_net"]
     $port disconnect
     $port connect $port_net

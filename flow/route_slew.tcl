@@ -2,19 +2,20 @@
 #
 # Reads 5_2_route.odb and the extraction of that route: 5_2_route_eco.spef, written by
 # route_eco.tcl, or the file that SLEW_SPEF names in the results folder (5_2_route_slew.spef
-# when this step runs again on its own route). The ECO stage checks slew only on the nets that
-# its round changes, and its route of the whole block moves every other net too: in pass-15 one
-# load pin of an unchanged net came out at 322.95 ps at the slow corner, over the 320 ps data
-# slew limit, on an 86 um net from a scan flop's QN. If the extraction shows no pin over the
-# limit at either corner, this step changes nothing and writes nothing. Otherwise it repairs
-# every net with a pin over ECO_SLEW_AIM (eco_repair_slew_pins: a stronger driver where one may
-# be used, else a repeater halfway to the loads over the aim), since its own route moves the
-# other nets as well, legalizes the new and resized cells with every other cell locked, routes
-# the changed nets globally, and routes in detail again: only the changed nets, while every
-# other net keeps its wires and guides, if SLEW_INCREMENTAL is 1, else every net from its
-# guide, as the ECO stage does. It then writes 5_2_route.odb and times the result on a new
-# extraction, 5_2_route_slew.spef. It stops with an error if the route leaves violations or a
-# pin is still over the limit.
+# when this step runs again on its own route). It first renames any net that carries the name
+# of a port that it does not reach (net_names.tcl), and writes 5_2_route.odb if it did. The ECO
+# stage checks slew only on the nets that its round changes, and its route of the whole block
+# moves every other net too: in pass-15 one load pin of an unchanged net came out at 322.95 ps
+# at the slow corner, over the 320 ps data slew limit, on an 86 um net from a scan flop's QN.
+# If the extraction shows no pin over the limit at either corner, this step changes nothing
+# else. Otherwise it repairs every net with a pin over ECO_SLEW_AIM (eco_repair_slew_pins: a
+# stronger driver where one may be used, else a repeater halfway to the loads over the aim),
+# since its own route moves the other nets as well, legalizes the new and resized cells with
+# every other cell locked, routes the changed nets globally, and routes in detail again: only
+# the changed nets, while every other net keeps its wires and guides, if SLEW_INCREMENTAL is 1,
+# else every net from its guide, as the ECO stage does. It then writes 5_2_route.odb and times
+# the result on a new extraction, 5_2_route_slew.spef. It stops with an error if the route
+# leaves violations or a pin is still over the limit.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
 set flow_dir $::env(FLOW_DIR)
@@ -35,6 +36,13 @@ foreach corner {slow fast} {
 }
 source $flow_dir/stage_report.tcl
 source $flow_dir/eco_repair.tcl
+
+# No net may carry the name of a port that it does not reach (net_names.tcl). Renaming changes
+# no wire; the database is written here, since the step may end below without a repair.
+source $flow_dir/net_names.tcl
+if {[rename_nets_apart_from_ports]} {
+  write_db $results/5_2_route.odb
+}
 
 set over_limit [eco_slew_pins $reports/5_2_route_slew_before.rpt]
 puts "route_slew: [llength $over_limit] pins over the slew limit on $input_spef"
