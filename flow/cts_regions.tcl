@@ -81,8 +81,65 @@ proc place_inst {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
+# Split a list of instance pins into groups by single linkage: two pins whose centres lie at most
+# reach um apart (Manhattan) fall into one group. Largest group first.
+proc split_by_reach {iterms reach} {
+  set count [llength $iterms]
+  set points [lmap iterm $iterms {inst_centre [$iterm getInst]}]
+  set parent {}
+  for {set i 0} {$i < $count} {incr i} {
+    lappend parent $i
+  }
+  set keyed {}
+  for {set i 0} {$i < $count} {incr i} {
+    lappend keyed [list $i [lindex $points $i 0]]
+  }
+  set order [lsort -real -index 1 $keyed]
+  set root {apply {{parent i} {
+    while {[lindex $parent $i] != $i} {
+      set i [lindex $parent $i]
+    }
+    return $i
+  }}}
+  for {set a 0} {$a < $count} {incr a} {
+    lassign [lindex $order $a] i x_i
+    lassign [lindex $points $i] px py
+    for {set b [expr {$a + 1}]} {$b < $count} {incr b} {
+      lassign [lindex $order $b] j x_j
+      if {$x_j - $x_i > $reach} break
+      lassign [lindex $points $j] qx qy
+      if {abs($px - $qx) + abs($py - $qy) <= $reach} {
+        set root_i [{*}$root $parent $i]
+        set root_j [{*}$root $parent $j]
+        if {$root_i != $root_j} {
+          lset parent $root_i $root_j
+        }
+      }
+    }
+  }
+  set groups [dict create]
+  for {set i 0} {$i < $count} {incr i} {
+    dict lappend groups [{*}$root $parent $i] [lindex $iterms $i]
+  }
+  return [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} [dict values $groups]]
+}
+
 # Clone each clock gate whose registers lie in more than one region, one clone a region. The
-# clones share the gate's enable and test enable, so the gated clocks stay equal.
+# clones share the gate's enable and test enable, so the gated clocks stay equal. With
+# CTS_GATE_REACH set above 0 (um), a gate is cloned again within a region for each group of its
+# registers more than that far from the rest. It is unset, so no gate splits within a region:
+# on pass-16's placement bank 0's read gate has 258 data registers at x = 42 to 79 um and its 12
+# sideband registers (slot, beat, error) at x = 130 to 151 um, all in the band, and those
+# sideband registers were the latest in the tree, 158.9 ps over the mean, which sets the
+# balance for every branch. In trial t3 (the tree stage on that placement with a reach of 30 um,
+# which split that gate and the ingress gate) the mean arrival at SS fell from 659.7 to 596.1 ps
+# and the allocation path's clock skew by 26 ps, but the tree stage's repair left that path
+# 47 ps longer (one more hold buffer and a rebuffer on its stem), and the stage's margin fell
+# from +53.4 to +33.1 ps.
+set gate_reach 0.0
+if {[env_var_exists_and_non_empty CTS_GATE_REACH]} {
+  set gate_reach $::env(CTS_GATE_REACH)
+}
 set clones 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
@@ -98,35 +155,43 @@ foreach inst [$block getInsts] {
     expr {[llength [dict get $by_region $b]] - [llength [dict get $by_region $a]]}
   }}} [dict keys $by_region]]
   foreach region $regions {
-    set loads [dict get $by_region $region]
-    if {$region eq [lindex $regions 0]} {
-      set gate $inst
+    if {$gate_reach > 0} {
+      set groups [split_by_reach [dict get $by_region $region] $gate_reach]
     } else {
-      set gate [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_$region"]
-      foreach pin {CLK ENA SE} {
-        [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
-      }
-      set net [odb::dbNet_create $block "[$gated getName]_$region"]
-      $net setSigType CLOCK
-      [$gate findITerm GCLK] connect $net
-      foreach load $loads {
-        $load disconnect
-        $load connect $net
-      }
-      incr clones
-      puts [format "cts: %s clones %s for %d registers in %s" [$gate getName] [$inst getName] [llength $loads] $region]
+      set groups [list [dict get $by_region $region]]
     }
+    for {set k 0} {$k < [llength $groups]} {incr k} {
+      set loads [lindex $groups $k]
+      set suffix [expr {$k == 0 ? $region : "${region}_$k"}]
+      if {$region eq [lindex $regions 0] && $k == 0} {
+        set gate $inst
+      } else {
+        set gate [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_$suffix"]
+        foreach pin {CLK ENA SE} {
+          [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block "[$gated getName]_$suffix"]
+        $net setSigType CLOCK
+        [$gate findITerm GCLK] connect $net
+        foreach load $loads {
+          $load disconnect
+          $load connect $net
+        }
+        incr clones
+        puts [format "cts: %s clones %s for %d registers in %s" [$gate getName] [$inst getName] [llength $loads] $region]
+      }
 
-    # Put the gate among its registers
-    set x_sum 0.0
-    set y_sum 0.0
-    foreach load $loads {
-      lassign [inst_centre [$load getInst]] x y
-      set x_sum [expr {$x_sum + $x}]
-      set y_sum [expr {$y_sum + $y}]
+      # Put the gate among its registers
+      set x_sum 0.0
+      set y_sum 0.0
+      foreach load $loads {
+        lassign [inst_centre [$load getInst]] x y
+        set x_sum [expr {$x_sum + $x}]
+        set y_sum [expr {$y_sum + $y}]
+      }
+      set location [clamp_to_region $region [expr {$x_sum / [llength $loads]}] [expr {$y_sum / [llength $loads]}] 1.0]
+      place_inst $gate {*}$location
     }
-    set location [clamp_to_region $region [expr {$x_sum / [llength $loads]}] [expr {$y_sum / [llength $loads]}] 1.0]
-    place_inst $gate {*}$location
   }
 }
 puts "cts: cloned $clones clock gates"
