@@ -709,13 +709,22 @@ decided.
      - 86,352 cells and macros, 22,817.5 um2, 55.3% of the core after the global-route stage
      - `pass-16.rst`_
    * - pass-16e
-     - pass-16's saved detailed route through the ECO stage again at 0509a1b (make route-eco, in a copy of the build folder): 2 clock drivers cloned, 5 output port buffers, 3,610 hold buffers, full route 0 violations after 8 passes (1 h 17 min); the slew step repaired 2 pins and routed the block again (0 violations, 1 h 15 min), which left 9 other pins over 320 ps (worst 327.9 ps), so it stopped; no sign-off
-     - ECO stage's own report only (its func figure carries the tree-era input delay on core_rst_n; pass-16.rst)
+     - pass-16's saved detailed route through the ECO stage again at 0509a1b (make route-eco, in a copy of the build folder): 2 clock drivers cloned, 5 output port buffers, 3,610 hold buffers, full route 0 violations after 8 passes (1 h 17 min); the slew step twice: at 0509a1b it repaired 2 pins and its route left 9 others over 320 ps; at 0f56dae, on its own route, it repaired the 59 pins over a 300 ps aim (24 stronger drivers, 25 buffers) and its route left none (0 violations after 8 passes, 1 h 11 min); at 9f60392 it renamed the two port nets that carried a port's name, and make signoff ran from there; make views, check-views (pass at SS and FF) at b995c04
+     - sign-off +54.1 (func, SS); the tree stage is pass-16's (+53.4)
+     - 0
+     - +7.0 SS, +4.8 TT, +5.1 FF at sign-off
+     - 0
+     - 0 after 8 passes (ECO stage), 0 after 8 passes (the second slew step), 1.0649 m of wire
+     - 89,998 placed cells, 23,088.0 um2, 56.0% of the core after the slew step
+     - `pass-16.rst`_
+   * - t3
+     - the tree stage on pass-16's placement with CTS_GATE_REACH = 30 (ba96401): bank 0's read gate and the ingress gate cloned within their regions
+     - +33.1 tree at u_fetch.ring_tail_q[0] (stage_margins timing), against pass-16's +53.4; mean arrival at SS 596.1 ps against 659.7
+     - 0
+     - -313.6 FF after the stage in the flow's own report (pass-16.rst)
      - -
-     - +4.2 FF, +7.3 SS after the ECO stage; +5.2 FF, +9.0 SS after the slew step
      - -
-     - 0 after 8 passes (ECO stage), 0 (slew step)
-     - 89,981 cells and macros, 23,083.9 um2, 55.9% of the core after the slew step
+     - 82,117 cells and macros, 54.4% of the core, against pass-16's 85,333
      - `pass-16.rst`_
 
 .. _trial-synthesis.rst: trial-synthesis.rst

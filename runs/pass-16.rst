@@ -228,6 +228,31 @@ The run
      - 04:40
      - 1 h 23 min (its route 1 h 15 min 9 s on 14 threads, peak 40.0 GB)
      - 1 stronger driver and 1 buffer on the net of the 2 pins (329.8 and 322.2 ps); full route of 91,701 nets, 0 violations; the new extraction puts 9 other pins over 320 ps (worst 327.9 ps), so the step stopped with an error and wrote no filler cells; hold +5.2 ps at FF, +9.0 ps at SS
+   * - slew step again, on its own route (``make route-slew FLOW_SLEW_SPEF=5_2_route_slew.spef``, pass-16e)
+     - 0f56dae
+     - 14:44
+     - 1 h 19 min (its route 1 h 10 min 49 s on 14 threads, peak 40.5 GB)
+     - 24 stronger drivers and 25 buffers for the 59 pins over the 300 ps aim; full route of 91,726 nets, 0 violations after 8 passes, 1.0649 m of wire; 0 pins over 320 ps on the new extraction; hold +4.9 ps at FF, +7.2 ps at SS; 90,006 cells
+   * - final stage and sign-off (``make signoff``)
+     - 0f56dae
+     - 16:04
+     - stopped at 16:35
+     - structure, rtl and equiv failed on the loops through ``scan_out[4]`` and ``scan_out[15]``, and the workload on the final netlist (below)
+   * - slew step (two port nets renamed, nothing else changed), final stage, sign-off and own checks
+     - 9f60392
+     - 16:33
+     - 58 min
+     - SIGNOFF FAIL only on two pending rows under which nothing failed; own checks 6 pass, 3 fail
+   * - ``make views``, ``make check-views``, ``make bad-check-views``
+     - b995c04
+     - 17:32
+     - 9 min
+     - views written; the Liberty check passes at SS and FF and fails on the scaled arc
+   * - sign-off again (``make signoff-run``)
+     - b995c04
+     - 17:32
+     - 36 min
+     - SIGNOFF PASS, 27 checks
 
 The stage figures in the table are the flow's own. The stage_margins timing of
 the databases, read with the SDC of 7f9f205 (``func``, SS):
@@ -395,20 +420,121 @@ neither step changed, from 320.1 to 327.9 ps::
    _090450_/A1                           320.00  327.90   -7.90 (VIOLATED)
    place25164/A                          320.00  327.45   -7.45 (VIOLATED)
 
-So each full route of the block moves some unchanged nets by up to about
-10 ps of slew, and both steps repair only the pins already over the limit,
-with no margin. Another slew step would meet the same. A repair of every pin
-over an aim below the limit (about 300 ps at SS) before the route, which
-would cover that movement, is the candidate; it was not written or run.
+Each full route of the block moves some unchanged nets by up to about 10 ps
+of slew, and both steps repaired only the pins already over the limit.
+
+The slew aim
+------------
+
+Both steps now repair every pin over ``ECO_SLEW_AIM`` (300 ps at either
+corner), not only those over the 320 ps limit (0f56dae); the slew step still
+runs only when a pin is over the limit. On the slew step's first route, 32
+pins on 8 nets were over 310 ps, 59 pins on 24 nets over 300 ps, 119 pins on
+45 nets over 290 ps and 212 pins on 77 nets over 280 ps (a probe of that
+route's extraction). The slew step was run again on its own route (``make
+route-slew FLOW_SLEW_SPEF=5_2_route_slew.spef``): it made 24 drivers stronger
+and added 25 buffers for the 59 pins, and its full route of 91,726 nets ended
+with 0 violations after 8 passes (1 h 10 min 49 s on 14 threads, peak
+40.5 GB), 1.0649 m of wire. On the new extraction no pin is over 320 ps::
+
+   route_slew: 59 pins over the aim of 300 ps
+   route_slew: 0 pins over the slew limit on the new extraction
+
+The port nets
+-------------
+
+The first sign-off of that route (0f56dae) was stopped after 18 minutes. Its
+checks had found the final netlist driving ``scan_out[4]`` and
+``scan_out[15]`` from two cells::
+
+   FAIL  structure    5 of 7 items passed, 42 s
+           fail loop: 2 combinational loops not listed under [[allow]] what = "loop": (scan_out_15_port_buffer), (scan_out_4_port_buffer)
+           fail drivers: 2 nets with drivers that can fight not listed under [[allow]] what = "drivers": scan_out[15], scan_out[4]
+   FAIL  rtl          5 of 7 items passed, 674 s
+           fail registers: 58 of 10354 registers' next states differ from the RTL: ...
+
+and the workload failed on the final netlist, so power and IR drop could not
+be judged. On those two ports the old net, which kept the logic and the
+buffer's input, still carried the port's name. The Verilog writer names a
+port's net by the port, so ``6_final.v`` wrote that net as the port itself,
+driven by the chain's last flop and by the buffer. The other three port
+buffers sat on nets with names of their own. The ECO stage's port buffering
+now renames such a net, and the slew step renames any net that carries the
+name of a port that it does not reach (9f60392). On pass-16e's route it
+renamed those two nets (``scan_out_4_inner``, ``scan_out_15_inner``); on the
+detailed route before the ECO stage it renamed none. Renaming moves no wire,
+so ``make route-slew`` then found no pin over the limit, changed nothing else,
+and wrote the filler cells.
+
+Sign-off of pass-16e
+--------------------
+
+``make signoff`` at 9f60392 gave **SIGNOFF FAIL** only on the two pending
+rows that it no longer needed (``electrical:port_buffers`` and
+``clocks:slew/*``): nothing failed under either. Every check passed: setup
++54.1 ps at SS in func (+191.5 ps at TT, +245.6 ps at FF), hold +7.0 ps at SS,
++4.8 ps at TT and +5.1 ps at FF, clock slew 39.9 ps, port skew 34.4 ps, IR
+drop 1.90%, power 112.5 mW, 1.0649 m of wire, 89,998 placed cells, the bench,
+gate-level simulation, equivalence, RTL match, mutants (the same two
+survivors), crossings, DRC and routing. The two rows were removed (b995c04)
+and sign-off was run again on the same database (``make signoff-run``):
+**SIGNOFF PASS**, 27 checks passed, with the same figures::
+
+   SIGNOFF PASS kv_page_gather: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Its figures are in ``runs/signoff.csv`` and its worst paths in
+``runs/worst-paths.txt``. The worst setup path at SS runs from port 3's
+``ack_slot[0]`` to the enable of slot 2's presence gate; the worst data slew is
+0.306 ns at SS, and the worst capacitance 15.1 fF of 23.04 fF.
+
+The own checks that ``make signoff`` ran: clock slew (0 of 15,861 tree pins
+over 60 ps, worst 48.6 ps at SS), scan shift (16 chains), four-state
+simulation, SLVT share (1.43%), utilization (46.47%) and release loop
+(+238.5 ps) pass. Stage margins fail on the tree (placement +121.0 ps, tree
++53.4 ps, global route +58.4 ps, sign-off +54.1 ps), RC correlation on 59 of
+the 500 worst endpoints beyond 30 ps (worst 78.6 ps, wire capacitance
+-0.96%), and the RC fit on the clock's vertical resistance (8.3% off).
+
+``make views`` wrote the GDS, LEF, netlist, Liberty, SPEF at SS, TT and FF
+(each corner in a session of its own) and the SDC of both modes, and
+``make check-views`` passed at SS and FF: 20 figures of 6 ports within 2 ps
+at each, the worst ``egress3_data[17]``'s rising clock-to-output, 0.87 ps
+under the block's own timing at SS. ``make bad-check-views``, which scales
+that arc by 5%, failed as it should (+40.0 ps at SS, +24.4 ps at FF).
+
+Trial t3: the bank 0 read gate cloned
+-------------------------------------
+
+The tree stage was run once more on pass-16's placement (t2c's, the same
+``3_place.odb``), with the clock gates also cloned within a region for each
+group of their registers more than 30 um from the rest (``CTS_GATE_REACH``,
+ba96401, 8 threads, 47 min). That split two gates: bank 0's read gate (11
+sideband registers at x = 130 to 151 um from its 258 data registers at x = 42
+to 79 um) and the ingress gate in the centre gap (128 of 277 registers). The
+tree's mean arrival at SS fell from 659.7 to 596.1 ps, and the latest
+registers are now bank 1's data registers at 611.6 ps. On the allocation path
+the launch register's clock came 77.5 ps earlier and the capture register's
+51.1 ps earlier, so the skew on that path fell by 26.4 ps, more than the
+14 ps reasoned above. But the stage's repair left the path's data 46.9 ps
+longer: one more hold buffer (21 ps) and one more rebuffer (26 ps) on the
+launch register's stem, with small changes of drive. The stage_margins timing
+of t3's database is +33.1 ps on ``u_fetch.ring_tail_q[0]``, against pass-16's
++53.4 ps. The stage ended with 82,117 cells against pass-16's 85,333. The flow's
+own report of the stage gives hold -313.6 ps at FF on ``m_axi_rready``,
+``desc_ready``, ``m_axi_arvalid`` and the egress valids, which pass-16's tree
+stage did not show; the project's timing of the same database gives
+``m_axi_rready`` +68.6 ps of hold at FF. That difference was not read
+further. The setting is left unset, and no run carries it. The repair's
+hold buffers on the stem of a setup-critical path, which the tree stage puts
+there for other endpoints of the same register, are the next thing to read.
 
 What was not run
 ----------------
 
-pass-16e stopped in its slew step, so its final stage, sign-off, own checks,
-``make views`` and ``make check-views`` have not run, and the present RTL has
-no sign-off. The first sign-off above (of the route before the port buffers
-and the clock clone) is the latest sign-off of this RTL. The stage figures
-above come from the project's stage_margins timing run by hand on each
-database and agree with the own check's. The tree stage's skew figures come
-from one ``report_checks`` probe on its database; the cloning of bank 0's read
-gate was not tried.
+The tree stage's margin was not raised: pass-16e carries pass-16's tree
+(+53.4 ps against +80 ps, and 2.3 ps under the release's +55.7 ps). Trial t3
+is the only tree run since. The stage scripts still load ``5_1_grt.sdc``
+before they read the SDC again, so a run continued across commits keeps
+constraints that a later commit removes; the slew step's report of func setup
+(-501.2 ps on the egress valids) carries that, and sign-off's +54.1 ps does
+not.
