@@ -53,7 +53,7 @@ The project needs the installed `signoff` command, which is its sign-off: only S
 .ci/run
 ```
 
-It runs `make ci`: `signoff run --only lock,design,bench,coverage,mutants` side by side with the flow through global placement, then, on that placement legalized where it stands, the flow's checks (unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies), `signoff run --early` and the floorplan and scan check, within 8 threads in all. A clean clone of commit 2675896 (the port buffers of the scan stitch and the ECO stage), with an empty HOME, passed in 648 s on an otherwise idle machine; c42ca66 passed in 610 s beside pass-16's final stage and sign-off. A clean clone of commit ed5576a, with an empty HOME, passed in 666 s beside pass-16's tree stage (the same two mutant survivors); its predecessor ac25e57 failed signoff's sdc check on `core_rst_n` in `signoff run --early`, which ed5576a mended. A clean clone of commit 7198307, with an empty HOME, passed in 732 s beside pass-15's final stage and sign-off (the same two mutant survivors as before). A clean clone of commit 4cb5582 passed in 874 s beside pass-14's placement and tree stages. A clean clone of commit 1aed2c9, with an empty HOME, passed in 1,665 s beside pass-13's synthesis and placement and the trial grt-fast; aaa4d35 passed in 1,601 s beside pass-13's tree stage (the commits between them change the global-route stage's script and run records, which CI does not read); 618d8ea passed in 1,329 s with nothing else heavy on the machine; the later commits change the ECO stage's hold repair and records, which CI does not run. A clean clone of commit f1e3965, with an empty HOME, passed in 896 s beside the tree stage of run pass-10, which a shutdown of the machine later stopped; b26fa94 passed in 1,138 s beside pass-11's synthesis and placement; the one-hot slot copy passed in 1,636 s beside pass-11's global-route stage, from a clone that differs from 2296830 only in the global-route stage's script and two run records, which CI does not read; cecae46 passed in 860 s on an otherwise idle machine, and earlier clean clones took 545 to 760 s (d6b7bb5: 560 s beside pass-8's ECO stage).
+It runs `make ci`: `signoff run --only lock,design,bench,coverage,mutants` side by side with the flow through global placement, then, on that placement legalized where it stands, the flow's checks (unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies), `signoff run --early` and the floorplan and scan check, within 8 threads in all. A clean clone of commit 9e90570 (pass-16e's records), with an empty HOME, passed in 689 s beside a tree-stage trial of 8 threads, with the same two mutant survivors; earlier clean clones took 545 to 1,665 s, depending on what ran beside them.
 
 ## Layout of the repository
 
