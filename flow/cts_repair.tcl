@@ -36,7 +36,11 @@ set_case_analysis 0 [get_ports scan_enable]
 repair_timing -setup -setup_margin 90 -repair_tns 100 -verbose
 unset_case_analysis [get_ports scan_enable]
 
-# Repair hold at the fast corner
+# Repair hold at the fast corner. With CTS_HOLD_SETUP_MARGIN set (ps), no hold buffer takes a
+# path's setup slack under it, and the global-route stage repairs the hold that is left.
+if {[env_var_exists_and_non_empty CTS_HOLD_SETUP_MARGIN]} {
+  set ::hold_setup_margin $::env(CTS_HOLD_SETUP_MARGIN)
+}
 source [file join [file dirname [info script]] hold_repair.tcl]
 
 # Repair setup once more, keeping the hold buffers, then hold again. Hold buffers on a port's

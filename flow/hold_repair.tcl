@@ -10,6 +10,12 @@ foreach lib_cell [get_lib_cells */*] {
 }
 set_dont_use $other_buffers
 
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+# A stage may keep its hold buffers off paths whose setup slack would fall under a margin of its
+# own (::hold_setup_margin, ps); unset, the repair keeps to its default
+set hold_args [list -hold_margin $::env(HOLD_SLACK_MARGIN)]
+if {[info exists ::hold_setup_margin]} {
+  lappend hold_args -setup_margin $::hold_setup_margin
+}
+repair_timing -hold {*}$hold_args -verbose
 unset_dont_use $other_buffers
 set_dont_use $::env(DONT_USE_CELLS)
