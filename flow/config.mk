@@ -88,8 +88,9 @@ export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/grt_post.tcl
 # when it is set (cts_repair.tcl). In trial t4, the tree stage on pass-16's placement with 80 ps
 # (the stage's target), the repair put 646 hold buffers in against 642 and left 11 endpoints,
 # the allocation path carried two hold buffers on its launch register's stem instead of three,
-# and the stage's margin was +61.2 ps against pass-16's +53.4 ps. No later stage has run with
-# it, so it is unset here; the global-route stage would repair the hold that it leaves.
+# and the stage's margin was +61.2 ps against pass-16's +53.4 ps; its global-route stage gave
+# +64.3 ps against +58.4 ps. No detailed route or sign-off has run with it, so it is unset
+# here; the global-route stage repairs the hold that it leaves.
 
 # ECO stage
 # route_eco.tcl routes every net again after its repair, so hold is repaired with room for the

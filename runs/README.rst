@@ -726,6 +726,15 @@ decided.
      - -
      - 82,117 cells and macros, 54.4% of the core, against pass-16's 85,333
      - `pass-16.rst`_
+   * - t4
+     - the tree stage on pass-16's placement with CTS_HOLD_SETUP_MARGIN = 80 (eebb2f3): the hold repair keeps each path's setup slack at 80 ps or above; then its global-route stage
+     - +61.2 tree at u_fetch.ring_tail_q[0] (stage_margins timing), against pass-16's +53.4; +64.3 global route (func, SS) at u_tracker.g_slot[6].u_presence_gate enable, against pass-16's +58.4
+     - 0 (the incremental route after repair overflowed, and the stage routed the whole block again)
+     - 646 hold buffers at the tree stage (pass-16: 642); -4.6 FF after the global-route stage on the project's timing (u_fetch.ingress_data_q[120])
+     - -
+     - -
+     - 85,311 cells and macros after the tree stage, 86,435 after the global-route stage
+     - `pass-16.rst`_
 
 .. _trial-synthesis.rst: trial-synthesis.rst
 .. _clock-tree.rst: clock-tree.rst

@@ -523,17 +523,56 @@ of t3's database is +33.1 ps on ``u_fetch.ring_tail_q[0]``, against pass-16's
 own report of the stage gives hold -313.6 ps at FF on ``m_axi_rready``,
 ``desc_ready``, ``m_axi_arvalid`` and the egress valids, which pass-16's tree
 stage did not show; the project's timing of the same database gives
-``m_axi_rready`` +68.6 ps of hold at FF. That difference was not read
-further. The setting is left unset, and no run carries it. The repair's
-hold buffers on the stem of a setup-critical path, which the tree stage puts
-there for other endpoints of the same register, are the next thing to read.
+``m_axi_rready`` +68.6 ps of hold at FF; the cause is under trial t4. The
+setting is left unset, and no run carries it. The repair's hold buffers on the
+stem of a setup-critical path, which the tree stage puts there for other
+endpoints of the same register, are the subject of trial t4.
+
+Trial t4: the tree stage's hold repair at a setup margin
+--------------------------------------------------------
+
+The tree stage's hold repair put three hold buffers (70 ps) on the launch
+register's stem of the allocation path in pass-16, and one more in t3. Those
+buffers serve other endpoints of ``u_tracker.slot_busy[0]``, and the repair
+may take a path's setup slack down to 0. Trial t4 ran the tree stage again on
+pass-16's placement, without the gate split, with the hold repair kept from
+taking any path's setup slack under 80 ps, the stage's target
+(``CTS_HOLD_SETUP_MARGIN``, eebb2f3; 8 threads, 47 min). The tree is pass-16's
+(mean arrival 659.7 ps at SS). The repair put in 646 hold buffers against
+pass-16's 642 and found 11 endpoints still short in its second pass, and the
+allocation path now carries two hold buffers on that stem. The stage_margins
+timing gives +61.2 ps at ``u_fetch.ring_tail_q[0]`` against pass-16's +53.4
+ps: above the release's +55.7 ps, still under +80 ps. t4's global-route stage
+(``make flow-orfs ORFS_TARGET=do-5_1_grt``, 8 threads, 45 min) put in 457
+buffers for setup and 652 hold buffers in its first pass against pass-16's
+583, found overflow after its incremental route and routed the whole block
+again, and ended at +64.3 ps (stage_margins timing, against pass-16's +58.4
+ps) at the enable of slot 6's presence gate, with 86,435 cells. Hold on the
+project's timing of that database is -4.6 ps at FF at worst
+(``u_fetch.ingress_data_q[120]``), left for the ECO stage; the stage's own
+report carries the old ``core_rst_n`` delay (below). The setting is unset in
+the flow until a full run carries it.
+
+t3 and t4 ran on t2c's build, whose placement stage wrote its SDC at ac25e57,
+and the tree stage's scripts read the present SDC on top of it, so their
+flow reports keep ``core_rst_n``'s old input delay (the same effect as in the
+ECO stage above). The flow's report of both stages shows hold misses of
+-313.6 ps (t3) and -347.9 ps (t4) at FF on ``desc_ready``, ``m_axi_arvalid``,
+``m_axi_rready`` and the eight egress valids, from ``core_rst_n``, which
+pass-16's tree stage, made at one commit, did not have; the project's timing
+of t3's database gives ``m_axi_rready`` +68.6 ps. In t4's report those eleven
+outputs head the hold misses after the stage, on placement estimates, before
+scan and register endpoints from -25.7 ps, as in pass-16. t3's repair put in
+4,831 hold buffers against 642, which was not read further. Both trials are
+therefore read against pass-16 with this difference between them. A run made
+at one commit does not have it.
 
 What was not run
 ----------------
 
-The tree stage's margin was not raised: pass-16e carries pass-16's tree
-(+53.4 ps against +80 ps, and 2.3 ps under the release's +55.7 ps). Trial t3
-is the only tree run since. The stage scripts still load ``5_1_grt.sdc``
+pass-16e carries pass-16's tree (+53.4 ps against +80 ps, and 2.3 ps under
+the release's +55.7 ps). Trial t4's setting raises the tree stage to
++61.2 ps, but no detailed route, ECO stage or sign-off has run with it. The stage scripts still load ``5_1_grt.sdc``
 before they read the SDC again, so a run continued across commits keeps
 constraints that a later commit removes; the slew step's report of func setup
 (-501.2 ps on the egress valids) carries that, and sign-off's +54.1 ps does

@@ -12,7 +12,7 @@ Release 1.0 is commit 6d6a4c1, built by run pass-8 from a clean clone with an em
 
 The present RTL and flow are laid out by run pass-16e (`runs/pass-16.rst`). Since the release, `hreadyout` and `hresp` are forced high and low while `hresetn` is low, each synchronizer's stages are stitched in stage order, and `desc_ready`, `m_axi_arvalid`, `m_axi_rready` and every egress valid pass one gate with `core_rst_n`, so that they are low from the first `core_clk` edge of a core reset. pass-16 built the netlist, placement, tree, global route and detailed route with `make signoff` (placement at ac25e57, the later stages at ed5576a); the ECO stage was then run again from its saved detailed route at 0509a1b (`make route-eco`: two clock-tree drivers cloned, five output port buffers, 3,610 hold buffers, a full route with 0 violations), and the slew step at 0f56dae and 9f60392 (`make route-slew`: 59 pins over the 300 ps aim repaired and the block routed again with 0 violations; two port nets renamed). `make signoff` and `make views` then ran at 9f60392 and b995c04. `signoff run --record` from `make signoff-run` at b995c04 gives **SIGNOFF PASS**: 27 checks pass, with setup +54.1 ps at SS, hold +4.8 ps at TT at worst, the worst data slew 0.306 ns at SS against 0.32 ns, and 112.5 mW. Its figures are in `runs/signoff.csv` and its worst paths in `runs/worst-paths.txt`.
 
-The block is not the release: the tree stage's setup margin is +53.4 ps, 26.6 ps under the +80 ps target and 2.3 ps under the release's +55.7 ps, on the allocation path between the tracker and the fetch ring, where 49 ps is the SDC's 5% derate on the tree that the two registers do not share. Placement (+121.0 ps) and global route (+58.4 ps) meet their targets. A trial that cloned bank 0's read gate (t3) lowered the tree's latency by 64 ps but lost 20 ps at the tree stage's repair (`runs/pass-16.rst`).
+The block is not the release: the tree stage's setup margin is +53.4 ps, 26.6 ps under the +80 ps target and 2.3 ps under the release's +55.7 ps, on the allocation path between the tracker and the fetch ring, where 49 ps is the SDC's 5% derate on the tree that the two registers do not share. Placement (+121.0 ps) and global route (+58.4 ps) meet their targets. A trial that cloned bank 0's read gate (t3) lowered the tree's latency by 64 ps but lost 20 ps at the tree stage's repair. A trial that kept the tree stage's hold repair from taking any path's setup slack under 80 ps (t4) gave +61.2 ps after the tree, above the release's figure, and +64.3 ps after the global route; no run past the global route carries it (`runs/pass-16.rst`).
 
 No metal-only or RTL patch stands in the tree: every mend went through the flow. The runs table in `runs/README.rst` has every run. The outline is fixed: a 293.76 x 146.88 um die (43,147 um2) at 46.3% starting utilization (`flow/outline.mk`).
 
@@ -95,7 +95,7 @@ make picture                  # the final layout's cells coloured by unit
 - Two clock gates take their enables from the R channel inputs (`u_fetch.u_ingress_gate` and `u_fetch.u_error_gate`), unlike the specification's rule that a gate's enable comes from a register or one gate after one. Timing meets, but the error gate's enable was the worst path after the tree in cts-8 (+63.2 ps), so registering the response ahead of it is the first RTL change that a report would justify.
 - The tree by region puts `core_clk`'s root beside its pin at the middle of the north edge and a trunk along the top of the band, so its mean arrival at SS is 541.8 ps in pass-8 against 486.8 ps for the old tree in pass-2n. The 5% derates on that latency cost paths between regions setup at SS and inputs hold at FF, and the west column's `score_in` stems held about 3,200 hold buffers in pass-5.
 - With the RC fit now absorbing routed length, the placement estimate is more pessimistic than before the fit. pass-5's placement meets the +120 ps margin (+125.7 ps, the scheduler's pointer checks) only since the R pins were spread, which moved the fetch ring pointer (+51.1 ps in pass-4) off the gap's west corner. Every input stem needs 20 to 40 ps of hold delay at FF against the mean clock arrival, so the west column holds about 3,200 hold buffers on the `score_in` stems, and their delay at SS limits the tree stage. In pass-11 the tree and global-route stages put in 8,231 hold buffers, mostly on input stems: at FF an input counts from the budgets' reference pin on the early side and its register captures on the late side, with no reconvergence credit for the 176 ps of trunk that both clock paths share, so a west-column score input needs about 60 ps of stem (`runs/pass-11.rst`).
-- The stage margin after the tree (+80 ps) is missed in pass-16e (+53.4 ps, 2.3 ps under the release's +55.7 ps) on the allocation path from `u_tracker.slot_busy[0]` into `u_fetch.ring_tail_q[0]`. The two registers' clocks lie 11.1 ps apart after the balance; 49.0 ps is the SDC's 5% derate on the 480 to 500 ps of tree below the trunk's centre that the two paths do not share, which every path between regions pays, and the balance sets that latency at its latest registers. Cloning bank 0's read gate for its sideband registers (trial t3, `CTS_GATE_REACH`) lowered the tree's mean arrival at SS from 659.7 to 596.1 ps and this path's skew by 26 ps, but the tree stage's repair then put a hold buffer and a rebuffer on the launch register's stem, and the stage gave +33.1 ps; the setting is unset. The placed register paths move by about 30 ps between placements that differ only a little (`runs/pass-16.rst`, trials t1 to t2d).
+- The stage margin after the tree (+80 ps) is missed in pass-16e (+53.4 ps, 2.3 ps under the release's +55.7 ps) on the allocation path from `u_tracker.slot_busy[0]` into `u_fetch.ring_tail_q[0]`. The two registers' clocks lie 11.1 ps apart after the balance; 49.0 ps is the SDC's 5% derate on the 480 to 500 ps of tree below the trunk's centre that the two paths do not share, which every path between regions pays, and the balance sets that latency at its latest registers. Cloning bank 0's read gate for its sideband registers (trial t3, `CTS_GATE_REACH`) lowered the tree's mean arrival at SS from 659.7 to 596.1 ps and this path's skew by 26 ps, but the tree stage's repair then put a hold buffer and a rebuffer on the launch register's stem, and the stage gave +33.1 ps; the setting is unset. Keeping the tree stage's hold buffers off paths whose setup slack would fall under 80 ps (trial t4, `CTS_HOLD_SETUP_MARGIN`) gave +61.2 ps at the tree stage and +64.3 ps at the global route; no detailed route or sign-off has run with it, so it is unset too. The placed register paths move by about 30 ps between placements that differ only a little (`runs/pass-16.rst`, trials t1 to t2d).
 - The four core handshake outputs are held low through a gate from `core_rst_n`, which has no budget: the SDC bounds those paths by one `core_clk` period less each output's budget, so at the receiver they are low from an edge that comes at least 1.0 ns after `core_rst_n` falls at the pin. The bench's trials, with `core_rst_n` falling 0.5 to 0.95 ns before the edge, check the RTL's behaviour and not that timing.
 - The ECO stage repairs hold to 12 ps on the detailed route's extraction and then routes every net again from its guide, the clock nets included, which takes about as long as the first detailed route (1 h 17 min on 14 threads in pass-16e, for 3,610 hold buffers). Each full route moves the slew of nets that it does not change by up to about 10 ps, so the ECO stage and the slew step after it (`flow/route_slew.tcl`) repair every pin over 300 ps (`ECO_SLEW_AIM`), below the 320 ps limit; the slew step runs, and routes the whole block again, only when a pin is over the limit. Neither step can route only the changed nets: in pass-14 the ECO stage's incremental mode (`ECO_INCREMENTAL_NETS`) stopped three times on pins without an access point (DRT-1231), and in pass-15 the slew step's incremental route of six nets met about 1,400 router violations far from them in its first pass. Why the router finds violations on a route that it left clean, and that the deck passes, was not found; both modes are off (`flow/config.mk`). The stage scripts load `5_1_grt.sdc` before they read the SDC again, so a run continued across commits keeps constraints that a later commit removes, and its stage reports then differ from sign-off's timing.
 - A full run is long. On the machine of pass-14 and pass-15 the stages up to the ECO stage took 3 h 17 min, the ECO stage 1 h 32 min, the slew step's route of the whole block about as long when it has a pin to repair, and the final stage with sign-off and the own checks about one hour, about 7.5 hours in all. A hold margin at the global-route stage that covers the detailed route's drop would cost about 9,500 buffers (trial grt-m20).
