@@ -12,11 +12,11 @@ Release 1.0 is commit 6d6a4c1, built by run pass-8 from a clean clone with an em
 
 The present RTL and flow are laid out by run pass-16e (`runs/pass-16.rst`). Since the release, `hreadyout` and `hresp` are forced high and low while `hresetn` is low, each synchronizer's stages are stitched in stage order, and `desc_ready`, `m_axi_arvalid`, `m_axi_rready` and every egress valid pass one gate with `core_rst_n`, so that they are low from the first `core_clk` edge of a core reset. pass-16 built the netlist, placement, tree, global route and detailed route with `make signoff` (placement at ac25e57, the later stages at ed5576a); the ECO stage was then run again from its saved detailed route at 0509a1b (`make route-eco`: two clock-tree drivers cloned, five output port buffers, 3,610 hold buffers, a full route with 0 violations), and the slew step at 0f56dae and 9f60392 (`make route-slew`: 59 pins over the 300 ps aim repaired and the block routed again with 0 violations; two port nets renamed). `make signoff` and `make views` then ran at 9f60392 and b995c04. `signoff run --record` from `make signoff-run` at b995c04 gives **SIGNOFF PASS**: 27 checks pass, with setup +54.1 ps at SS, hold +4.8 ps at TT at worst, the worst data slew 0.306 ns at SS against 0.32 ns, and 112.5 mW. Its figures are in `runs/signoff.csv` and its worst paths in `runs/worst-paths.txt`.
 
-The block is not the release: the tree stage's setup margin is +53.4 ps, 26.6 ps under the +80 ps target and 2.3 ps under the release's +55.7 ps, on the allocation path between the tracker and the fetch ring, where 49 ps is the SDC's 5% derate on the tree that the two registers do not share. Placement (+121.0 ps) and global route (+58.4 ps) meet their targets. A trial that cloned bank 0's read gate (t3) lowered the tree's latency by 64 ps but lost 20 ps at the tree stage's repair. A trial that kept the tree stage's hold repair from taking any path's setup slack under 80 ps (t4) gave +61.2 ps after the tree, above the release's figure, and +64.3 ps after the global route; no run past the global route carries it (`runs/pass-16.rst`).
+One stage target stays missed, and below the release's figure: the tree stage's setup margin is +53.4 ps, 26.6 ps under the +80 ps target and 2.3 ps under the release's +55.7 ps, on the allocation path between the tracker and the fetch ring, where 49 ps is the SDC's 5% derate on the tree that the two registers do not share. Placement (+121.0 ps) and global route (+58.4 ps) meet their targets. A trial that cloned bank 0's read gate (t3) lowered the tree's latency by 64 ps but lost 20 ps at the tree stage's repair. A trial that kept the tree stage's hold repair from taking any path's setup slack under 80 ps (t4) gave +61.2 ps after the tree, above the release's figure, and +64.3 ps after the global route; no run past the global route carries it (`runs/pass-16.rst`).
 
 No metal-only or RTL patch stands in the tree: every mend went through the flow. The runs table in `runs/README.rst` has every run. The outline is fixed: a 293.76 x 146.88 um die (43,147 um2) at 46.3% starting utilization (`flow/outline.mk`).
 
-The table gives pass-16e's figures: the stage margins and the seven own checks from the `make signoff` at 9f60392 (clock slew, scan shift, four-state simulation, SLVT share, utilization and release loop pass; stage margins, RC correlation and the RC fit fail, each with its row in `signoff/pending`), and sign-off's figures from that SIGNOFF PASS run.
+The table gives pass-16e's figures: the stage margins and the nine own checks from the `make signoff` at 9f60392 (clock slew, scan shift, four-state simulation, SLVT share, utilization and release loop pass; stage margins, RC correlation and the RC fit fail, each with its row in `signoff/pending`), and sign-off's figures from that SIGNOFF PASS run.
 
 | Target (specification) | Measured | From |
 |---|---|---|
