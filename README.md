@@ -53,7 +53,7 @@ The project needs the installed `signoff` command, which is its sign-off: only S
 .ci/run
 ```
 
-It runs `make ci`: `signoff run --only lock,design,bench,coverage,mutants` side by side with the flow through global placement, then, on that placement legalized where it stands, the flow's checks (unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies), `signoff run --early` and the floorplan and scan check, within 8 threads in all. A clean clone of commit 9e90570 (pass-16e's records), with an empty HOME, passed in 689 s beside a tree-stage trial of 8 threads, with the same two mutant survivors; earlier clean clones took 545 to 1,665 s, depending on what ran beside them.
+It runs `make ci`: `signoff run --only lock,design,bench,coverage,mutants` side by side with the flow through global placement, then, on that placement legalized where it stands, the flow's checks (unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies), `signoff run --early` and the floorplan and scan check, within 8 threads in all. A clean clone of commit 4be789d, with an empty HOME, passed in 775 s on an otherwise idle machine, with the same two mutant survivors (9e90570 passed in 689 s beside a tree-stage trial); earlier clean clones took 545 to 1,665 s, depending on what ran beside them.
 
 ## Layout of the repository
 
